@@ -1,0 +1,382 @@
+dotterel-drx interface specification
+====================================
+
+This document gives what is seen at the ports and in the registers of
+``drx_top`` and ``drx_tile``, fully enough to verify the block from. Cycle
+numbers count ``clk`` cycles. The datapath and its arithmetic are in the
+specification (dotterel-drx specification, all sections).
+
+Ports of drx_top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Side
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - north, centre
+     - core clock, 1.5 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north, centre
+     - asynchronous reset of the ``clk`` domain, low active
+   * - ``arst_n``
+     - in
+     - 1
+     - west
+     - asynchronous reset of the ``aclk`` domain, low active
+   * - ``adc_data``
+     - in
+     - 512
+     - south, under each lane's tile
+     - lane ``l`` in bits ``16l+15`` to ``16l``
+   * - ``adc_frame``
+     - in
+     - 32
+     - south, under each lane's tile
+     - high in the cycle that carries coil 0 of lane ``l``
+   * - ``seq_strobe``
+     - in
+     - 1
+     - west
+     - a rising edge loads the NCO shadow words
+   * - ``seq_gate``
+     - in
+     - 1
+     - west
+     - readout gate level
+   * - ``seq_tag``
+     - in
+     - 7
+     - west
+     - readout tag, taken at the gate's rising edge
+   * - ``aclk_out``
+     - out
+     - 1
+     - west
+     - ``aclk`` for the AXI4-Lite master
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``
+     - in, out, in
+     - 1, 1, 16
+     - west
+     - write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - west
+     - write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     - 1, 1, 2
+     - west
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[15:0]``
+     - in, out, in
+     - 1, 1, 16
+     - west
+     - read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - west
+     - read data
+   * - ``out_valid``, ``out_data[63:0]``
+     - out
+     - 1, 64
+     - north, centre
+     - output word stream
+   * - ``out_ready``
+     - in
+     - 1
+     - north, centre
+     - the receiver takes the word
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - south
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 536, 536
+     - south (bits 0 to 511, 32 a tile), north (512 to 535)
+     - scan chains
+
+The AXI4-Lite ports are on ``aclk``, all others on ``clk``. AXI4-Lite has
+16-bit byte addresses and 32-bit data, with no protection bits.
+
+Ports of drx_tile
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Side
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - north
+     - core clock, synchronous reset
+   * - ``adc_data``, ``adc_frame``
+     - in
+     - ``16*LANES``, ``LANES``
+     - south
+     - converter samples
+   * - ``strobe``
+     - in
+     - 1
+     - north
+     - load the NCO shadow words
+   * - ``gate_apply``, ``cic_rate_shift``
+     - in
+     - 1, 5
+     - north
+     - start of a readout, and the CIC shift it applies
+   * - ``cic_rate_tick``
+     - in
+     - 1
+     - north
+     - end of a decimated period
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 5, 32
+     - north
+     - shadow-word write
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - north
+     - the word that ``cfg_addr`` selects
+   * - ``rsm_valid``, ``rsm_frac``
+     - in
+     - 1, 16
+     - north
+     - output instant and its fraction
+   * - ``coef_valid``, ``coef_addr``, ``coef_data``
+     - in
+     - 1, 3, 64
+     - north
+     - coefficient word of tap ``coef_addr``
+   * - ``word_valid``, ``word_data``
+     - out
+     - 1, 64
+     - north
+     - output word
+   * - ``word_ready``
+     - in
+     - 1
+     - north
+     - the top takes the word
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 32, 32
+     - south
+     - scan
+
+``cfg_addr`` is ``{lane, coil[1:0], word[1:0]}``. Word 0 is the shadow
+frequency, 1 the shadow phase, 2 the active frequency and 3 the active phase.
+With one lane, bit 4 is ignored.
+
+The branch of an instant selects the coefficient words that the top
+broadcasts, so the tile needs no branch input.
+
+Tile timing
+~~~~~~~~~~~
+
+A cycle ``p`` below is the cycle in which the signal is on the tile's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Effect
+   * - ``strobe`` in cycle ``p``
+     - contexts loaded in cycle ``p + 2``, the words switched at the next
+       frame start of the NCO read (see Strobe in the specification)
+   * - ``gate_apply`` in cycle ``p``
+     - coil 0 of the first frame of period 0 is in the CIC input register in
+       cycle ``p + 2``; ``cic_rate_shift`` is taken with it
+   * - ``cic_rate_tick`` in cycle ``p``
+     - coil 0 of the last frame of the period is in the CIC input register
+       in cycle ``p + 2``
+   * - ``rsm_valid`` in cycle ``p``
+     - comes with a ``cic_rate_tick``; the window of each coil and rail is its
+       eight newest CIC outputs, which do not yet include the period that
+       this tick ends
+   * - ``coef_valid`` in cycle ``p``
+     - word ``coef_addr`` of the held set is replaced; a burst of the eight
+       taps ends at least one cycle before the ``rsm_valid`` it serves and
+       begins after the previous instant's last product
+   * - ``cfg_valid`` in cycle ``p``
+     - the addressed shadow word holds ``cfg_data`` from cycle ``p + 2``
+   * - ``cfg_addr`` in cycle ``p``
+     - the addressed word is on ``cfg_rdata`` in cycle ``p + 2``
+
+Each lane hands its four words of an instant to the word port in coil order
+and holds a finished word until the port takes it. The port offers lane 0's
+words before lane 1's where both wait. ``word_valid`` and ``word_data`` come
+from registers and do not depend on ``word_ready`` in the same cycle. A word
+is transferred in each cycle in which ``word_valid`` and ``word_ready`` are
+both high. Bits 11 to 9 of a tile's word hold ``4*L + c`` and bits 15:12 and
+8:0 are zero; the top fills in the tile number and the rest of the tag. A
+lane finishes its instant within 150 cycles of ``rsm_valid`` while its words
+are taken as they are offered.
+
+Register map
+------------
+
+Registers are 32 bits wide. ``WSTRB`` must be all ones. An access that the map
+does not allow (an address outside it, a write to a read-only word, a read of
+a write-only word, a write with any strobe low) gets SLVERR and has no
+effect, and a read then returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x44525801
+     - block identification
+   * - 0x0004
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 readout open, bit 1 active bank, bit 2 swap pending
+   * - 0x0008
+     - ``LOST``
+     - read
+     - 0
+     - instants lost to full sample buffers, saturating
+   * - 0x000C
+     - ``ISSUED``
+     - read
+     - 0
+     - instants issued, wrapping
+   * - 0x0010
+     - ``RATE``
+     - read, write
+     - 64
+     - bits 6:0, the CIC rate for the next readout; values outside 8 to 64
+       are clamped when written
+   * - 0x0014
+     - ``STEP``
+     - read, write
+     - 0x00258000
+     - output step for the next readout, 11 integer and 21 fraction bits
+   * - 0x0018
+     - ``BANK``
+     - read, write
+     - 0
+     - write bit 0 as 1 to swap the coefficient banks at the next gate; read
+       bit 0 swap pending, bit 1 active bank
+   * - 0x1000 + 8w
+     - ``COEF_LO[w]``
+     - write
+     - none
+     - coefficients ``c1:c0`` of word ``w`` (0 to 255), to the holding register
+   * - 0x1004 + 8w
+     - ``COEF_HI[w]``
+     - write
+     - none
+     - coefficients ``c3:c2``; writes ``{c3:c2, holding}`` to word ``w`` of the
+       standby bank
+   * - 0x4000 + 16n
+     - ``FREQ[n]``
+     - read, write
+     - 0
+     - shadow frequency of coil ``n``
+   * - 0x4004 + 16n
+     - ``PHASE[n]``
+     - read, write
+     - 0
+     - shadow phase offset of coil ``n``
+   * - 0x4008 + 16n
+     - ``FREQ_ACTIVE[n]``
+     - read
+     - 0
+     - active frequency of coil ``n``
+   * - 0x400C + 16n
+     - ``PHASE_ACTIVE[n]``
+     - read
+     - 0
+     - active phase offset of coil ``n``
+
+Word ``w`` of a bank is tap ``w mod 8`` of branch ``w / 8``. Its bits 15:0 are
+``c0``, 31:16 ``c1``, 47:32 ``c2`` and 63:48 ``c3``. The coefficient SRAMs are
+not reset. The NCO window covers the coils that the block has, 0 to 127 with
+two lanes a tile.
+
+AXI4-Lite transfers
+-------------------
+
+The slave has one write and one read outstanding. It takes a write's address
+and data in either order or together, and raises ``axi_bvalid`` once the core
+has done the write. It takes the next write address only after the response
+handshake. Reads work alike, with ``axi_rvalid``. A write response means that
+the write has reached its register or memory word, so a strobe that follows a
+write response at the port copies that write.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a read and a write in flight together
+     - the core serves them in the order in which they reach it; in the same
+       core cycle the write comes first, so a read of the written register
+       returns the new value
+   * - a strobe and a shadow-word write
+     - a write done in the core before the strobe's decode cycle (port cycle
+       plus 3) is copied by it; the core holds later shadow writes for 12
+       cycles, so each goes to the next strobe
+   * - a second strobe before the first has switched the words
+     - both load the same shadow words; the switch happens once
+   * - a gate edge while an instant is in flight in the tiles
+     - the instant completes with its own coefficients, fraction and tag and
+       is admitted as decided at its issue; the new readout's first instant
+       comes at least 11 periods later
+   * - a gate edge while a coefficient burst is in progress
+     - the instant of that burst belongs to the ended readout and is not
+       issued
+   * - ``RATE``, ``STEP`` or ``BANK`` written during a readout
+     - the value applies at the next rising edge of the gate
+   * - a coefficient write in the cycle of a bank swap
+     - the word goes to the bank that is standby after the swap
+   * - a ``COEF_HI`` write with no ``COEF_LO`` write before it
+     - the holding register's present content is used; the holding register
+       keeps its value after a commit
+   * - two tiles and the gather on one sample buffer
+     - one SRAM access a cycle: tile ``2k``'s write first, then tile
+       ``2k+1``'s, then the gather's read
+   * - an instant that finds a buffer without a free block
+     - the instant is dropped from all eight buffers, ``LOST`` counts it and
+       the next admitted instant has the loss bit
+   * - a read of ``LOST`` or ``ISSUED`` in a cycle that changes it
+     - the read returns the value before the change
+
+Output stream
+-------------
+
+``out_valid`` and ``out_data`` come from registers. Once ``out_valid`` is high
+it stays high with the same word until a cycle in which ``out_ready`` is
+high, which transfers the word. The stream carries the admitted instants in
+order, each as its 128 words in coil order.
