@@ -311,7 +311,10 @@ The output time of instant ``j`` of a readout, in decimated periods, is
    b_j   = bits 20..16 of the fraction of tau_j
    mu_j  = bits 15..0 of the fraction of tau_j
 
-The instant's window is ``y[m_j]`` to ``y[m_j - 7]``. The first 11 decimated
+The instant's window is ``y[m_j]`` to ``y[m_j - 7]``. The sequence timing
+unit keeps the output time relative to the current period, so a readout has
+no length limit. A period that a new rising edge cuts short gives no CIC
+output, since the grid restarts at the edge. The first 11 decimated
 periods of a readout are its settling time. The first four CIC outputs after
 the gate edge still hold the combs' old state, and the next seven fill the
 window, so an instant whose window reaches before period 4 is never issued.
