@@ -1,0 +1,20 @@
+# Tile global placement and timing repair
+
+source flow/common/stage.tcl
+open_stage 4_scan
+
+# place again for timing, from scratch, with the chains stitched
+global_placement -timing_driven -density [placement_density]
+
+# buffer the ports, then repair slew, load and setup on placed wires
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+
+# join the supply pins of the new buffers
+global_connect
+
+report_to 5_place_timing.txt {report_worst_slack -max}
+report_to 5_place_timing.txt {report_tns}
+save_stage 5_place
