@@ -1,0 +1,75 @@
+{
+  "top": "drx_tile",
+  "files": [
+    "rtl/common/drx_clock_gate.sv",
+    "rtl/tile/drx_tile_pkg.sv",
+    "rtl/tile/drx_nco.sv",
+    "rtl/tile/drx_cordic.sv",
+    "rtl/tile/drx_cic.sv",
+    "rtl/tile/drx_farrow.sv",
+    "rtl/tile/drx_coef_hold.sv",
+    "rtl/tile/drx_word_port.sv",
+    "rtl/tile/drx_reset_tree.sv",
+    "rtl/tile/drx_lane.sv",
+    "rtl/tile/drx_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "drx_tb",
+    "files": [
+      "rtl/common/drx_reset_sync.sv",
+      "rtl/common/drx_clock_div.sv",
+      "rtl/common/drx_sram_256x64.sv",
+      "rtl/top/drx_top_pkg.sv",
+      "rtl/top/drx_axi_slave.sv",
+      "rtl/top/drx_regs.sv",
+      "rtl/top/drx_seq_timing.sv",
+      "rtl/top/drx_coef_store.sv",
+      "rtl/top/drx_broadcast.sv",
+      "rtl/top/drx_sample_buffer.sv",
+      "rtl/top/drx_out_gather.sv",
+      "rtl/top/drx_top.sv",
+      "tb/drx_bench_pkg.sv",
+      "tb/drx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/drx_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/drx_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

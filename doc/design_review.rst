@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second review of
+the plan and the requirements added four cases. The table keeps each fault,
+what was done and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - At R = 8 and 5 MS/s an instant takes about 140 cycles while each coil
+       gets a new CIC output every 32 cycles, so the resampler's window moves
+       during the instant and the last coil is filtered late.
+     - high
+     - Every coil's window is frozen at the instant through a history of at
+       least 13 outputs and a base index latched with ``rsm_valid``; the
+       instant's 32 coefficients are held in the tile.
+     - bench ``workload`` at R = 8 and the shortest dwell time, bit-exact
+       against a model that evaluates all coils at the instant
+   * - The tile was sized at 2,900 um2 of cells, but its named state is about
+       5,400 flops a lane, about 4,800 um2 of scan flops a tile.
+     - high
+     - The outline is derived from the first synthesis of the full tile, not
+       from the estimate.
+     - first synthesis count in runs/, outline derivation in the
+       specification
+   * - Tiles ``2k`` and ``2k+1`` finish words in the same cycles, and one
+       single-port buffer takes one access a cycle, so half of every instant
+       was lost.
+     - high
+     - ``word_ready`` on the tile's word port, a held word in each lane, and a
+       fixed arbitration between the two tiles and the gather.
+     - bench ``workload`` with ``lost_words`` 0; bench ``axi_cases`` and the
+       interface rules for buffer access
+   * - The reviewer added the clock tree's insertion delay to the 267 ps port
+       budgets and found about 100 ps of setup and hold missed.
+     - high as reported, rejected as a fix
+     - Port budgets count from the mean clock arrival at the port registers,
+       and every port register stays on the balanced tree within 30 ps of the
+       mean. The integration notes publish the insertion delay.
+     - sign-off timing and clocks checks at both levels; port-register skew
+       script
+   * - A divider held by the core reset stops ``aclk_out``, and the AXI4-Lite
+       reset synchronizer then sees no edges; a write accepted before a core
+       reset never gets its response.
+     - medium
+     - The divider has no reset. In core reset the slave accepts nothing and
+       answers an accepted transfer with SLVERR.
+     - bench ``core_reset``, ``axi_reset`` and ``reset_min``; four-state reset
+       simulation
+   * - ``out_ready`` falls between buffers 3 and 4 of an instant, so coils 64
+       to 127 lose a sample that coils 0 to 63 keep.
+     - medium
+     - An instant is admitted to all eight buffers or dropped from all, the
+       loss is counted and the next admitted instant is marked.
+     - bench ``overflow``
+   * - A ratio change from R = 64 to R = 8 fills the window with full-scale
+       transients for 11 decimated periods, and a bank swap between two
+       coefficient reads mixes two sets.
+     - medium
+     - Rate, step and bank apply together at the gate's rising edge; the first
+       11 periods of a readout are its settling time, and no instant is issued
+       inside it.
+     - bench ``gate_ratio``, bit-exact through the change, with the sample
+       latency measured
+   * - A 27-bit polyphase sum times a 16-bit fraction does not fit a 20 by 16
+       product, and a signed port reads 0xC000 as -0.25.
+     - medium
+     - 27 by 17 products with the fraction unsigned; every width and
+       truncation point is in the specification.
+     - bench ``fullscale`` with fractions 0x0000, 0x8000, 0xC000 and 0xFFFF;
+       model and Farrow vectors
+   * - At R = 8 a lane needs 8 comb subtractions every 8 cycles, so one shared
+       subtractor has no free slot.
+     - medium
+     - One subtractor for each comb stage and rail, with four rotating coil
+       states.
+     - bench ``workload`` at R = 8
+   * - A strobe in slot 2 switches coils 2 and 3 one sample before coils 0 and
+       1, a lasting phase error of 0.96 degrees for a 1 MHz step.
+     - medium
+     - The new words apply from a frame start in every coil, and all lanes'
+       frames are in the same cycle.
+     - bench ``strobe_slots``, strobes in each of the four slots, with the
+       event latency measured
+   * - About 5,800 reset flops a tile fed from one top register through 16
+       pins exceed the 32-load limit.
+     - medium
+     - A reset register tree inside each tile; datapath registers that flush
+       have no reset.
+     - load and clone report; bench ``reset_min``
+   * - ``seq_gate`` has no fixed phase to ``adc_frame``, so a ratio change
+       applied on arrival in slot 2 starts coils 2 and 3 a frame ahead of coils
+       0 and 1, and an instant near a new CIC output can freeze the wrong
+       window.
+     - medium
+     - The sequence timing unit tracks the frame phase from ``adc_frame[0]``,
+       applies a gate edge at a frame start and issues ticks and instants at
+       fixed slots. The specification states the first frame of a readout and
+       the newest output of each window.
+     - bench ``gate_ratio`` with gate edges in each of the four slots
+   * - The 16-bit tag has no bit left for the loss mark once coil number,
+       readout tag and first-word flag are in.
+     - medium
+     - ``seq_tag`` is 7 bits, bit 0 of the tag marks a loss, and words inside
+       the settling time are never issued, so no mark is needed for them.
+     - bench ``overflow``
+   * - With a divider reset only while both resets are asserted,
+       ``aclk_out`` stops at power-up, and a master with a synchronous reset
+       gets no edge.
+     - medium
+     - The divider's toggle register has no reset; either start phase is
+       valid and the core takes the crossing phase from it.
+     - four-state reset simulation (``aclk_out`` toggles during reset); bench
+       ``reset_min``
+   * - The AXI4-Lite budgets of 667 ps each way use the whole period, and a
+       master clocked from ``aclk_out`` through its own tree launches late by
+       that tree's delay.
+     - medium
+     - ``aclk_out`` is taken directly behind the divider, ahead of the
+       ``aclk`` tree, so it leads the mean port-register arrival. The lead is
+       measured at both corners and published for the master's tree.
+     - port-register skew script at both corners (not built yet)

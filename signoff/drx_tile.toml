@@ -1,0 +1,42 @@
+# drx_tile sign-off configuration
+include = "signoff/drx_tile.limits.toml"
+design = "designs/drx_tile.json"
+
+[files]
+synth = "build/drx_tile/1_synth.v"
+def = "build/drx_tile/final.def"
+gds = "build/drx_tile/final.gds"
+
+# The tile's budgets follow the top: 40% of the period for a wire between a
+# spine register and the tile's north edge, and the block's converter budget
+# on the south edge.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.267]
+output_ns = [0.0, 0.267]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drx_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drx_tile_shift.sdc"]
+
+# scan chains are stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after the first global placement"

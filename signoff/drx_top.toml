@@ -1,0 +1,55 @@
+# drx_top sign-off configuration
+include = "signoff/drx_top.limits.toml"
+design = "designs/drx_top.json"
+patience = 3
+
+# aclk is clk divided by two at a clock gate, so both share edges
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/drx_top/1_synth.v"
+def = "build/drx_top/final.def"
+gds = "build/drx_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drx_top_shift.sdc"]
+
+# every port is driven and loaded alike
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# scan ports, shifted at 100 MHz and held in functional operation
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "drx_tile"
+lef = "build/drx_tile/views/drx_tile.lef"
+gds = "build/drx_tile/final.gds"
+lib = { slow = "build/drx_tile/views/drx_tile_ss.lib", typical = "build/drx_tile/views/drx_tile_tt.lib", fast = "build/drx_tile/views/drx_tile_ff.lib" }
+
+# the raw resets reach only their two-stage synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "arst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by a reset synchronizer of its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
