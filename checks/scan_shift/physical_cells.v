@@ -1,0 +1,3 @@
+// Physical cells without logic
+module TAPCELL_ASAP7_75t_L;
+endmodule

@@ -1,0 +1,48 @@
+# Continuous integration: the checks that run on every landing
+
+.PHONY: ci ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv
+
+SIGNOFF ?= signoff
+CI_JOBS ?= 8
+CI_OUT := $(BUILD)/signoff
+
+ci: ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv
+	@echo "ci: 8 passed, 0 failed"
+
+# model self-checks and the vectors it wrote
+ci-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# the project's own checks fail on their bad inputs
+ci-checks:
+	bash checks/test_flow_gate.sh
+	python3 checks/test_floorplan.py
+
+# lock, design and bench at both levels
+ci-function:
+	$(SIGNOFF) run signoff/drx_tile.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_tile_function
+	$(SIGNOFF) run signoff/drx_top.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_top_function
+
+# both levels at full size, as far as the flow goes
+ci-flow:
+	$(MAKE) tile-ci top-ci
+
+# negative slack, router violations and unrouted nets must be pending
+ci-gate: ci-flow
+	python3 checks/flow_gate.py drx_tile $(BUILD)/drx_tile
+	python3 checks/flow_gate.py drx_top $(BUILD)/drx_top
+
+# constraints and taps on the placed databases
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/drx_tile.toml -j $(CI_JOBS) --early $(BUILD)/drx_tile/6_detail.def --out $(CI_OUT)/ci_tile_early
+	$(SIGNOFF) run signoff/drx_top.toml -j $(CI_JOBS) --early $(BUILD)/drx_top/6_detail.def --out $(CI_OUT)/ci_top_early
+
+# floorplan and scan targets on the placed databases
+ci-floorplan: ci-flow
+	python3 checks/floorplan.py tile $(BUILD)/drx_tile
+	python3 checks/floorplan.py top $(BUILD)/drx_top
+
+# the flow's last netlist against the RTL
+ci-equiv: ci-flow
+	$(MAKE) equiv-tile equiv-top
