@@ -34,12 +34,12 @@ Ports of drx_top
      - asynchronous reset of the ``aclk`` domain, low active
    * - ``adc_data``
      - in
-     - 512
+     - ``256*LANES``
      - south, under each lane's tile
      - lane ``l`` in bits ``16l+15`` to ``16l``
    * - ``adc_frame``
      - in
-     - 32
+     - ``16*LANES``
      - south, under each lane's tile
      - high in the cycle that carries coil 0 of lane ``l``
    * - ``seq_strobe``
@@ -222,6 +222,14 @@ A cycle ``p`` below is the cycle in which the signal is on the tile's pins.
    * - ``cfg_addr`` in cycle ``p``
      - the addressed word is on ``cfg_rdata`` in cycle ``p + 2``
 
+A coefficient burst may start 129 cycles after the previous ``rsm_valid``
+on the pins, because the resampler reads the held words from 1 to 128 cycles
+after it. A burst may come without an ``rsm_valid`` (for an instant that was
+dropped or whose gate fell), and the tile then only keeps the words. Coil
+``c``'s word of an instant is offered ``44 + 32c`` cycles after ``rsm_valid``
+reaches the lane register. The port must take a lane's word within 60 cycles,
+or the next word of that lane replaces it.
+
 Each lane hands its four words of an instant to the word port in coil order
 and holds a finished word until the port takes it. The port offers lane 0's
 words before lane 1's where both wait. ``word_valid`` and ``word_data`` come
@@ -317,10 +325,19 @@ effect, and a read then returns 0.
      - 0
      - active phase offset of coil ``n``
 
+An address whose bits 1:0 are not zero is outside the map. In the
+coefficient window, address bits 10:3 give the word and bit 2 selects the
+high half. ``RATE`` clamps the whole written value to 8 to 64. Writing
+``BANK`` bit 0 as 0 does nothing, and a swap requested in the cycle of a gate
+apply waits for the next gate. ``STATUS`` bit 0 is set at the gate apply and
+cleared when the gate is seen low or a new rising edge arrives. ``ISSUED``
+counts admitted and lost instants, and both counters change one cycle after
+the instant's issue.
+
 Word ``w`` of a bank is tap ``w mod 8`` of branch ``w / 8``. Its bits 15:0 are
 ``c0``, 31:16 ``c1``, 47:32 ``c2`` and 63:48 ``c3``. The coefficient SRAMs are
-not reset. The NCO window covers the coils that the block has, 0 to 127 with
-two lanes a tile.
+not reset. The NCO window covers the coils that the block has, 0 to 63 with one
+lane a tile; addresses of coils beyond them are outside the map.
 
 AXI4-Lite transfers
 -------------------
@@ -328,7 +345,19 @@ AXI4-Lite transfers
 The slave has one write and one read outstanding. It takes a write's address
 and data in either order or together, and raises ``axi_bvalid`` once the core
 has done the write. It takes the next write address only after the response
-handshake. Reads work alike, with ``axi_rvalid``. A write response means that
+handshake. Reads work alike, with ``axi_rvalid``. At the port a register write takes 16
+to 18 ``clk`` cycles from its handshake to ``axi_bvalid``, and a read of an
+NCO word 20. The core serves requests strictly in arrival order, so a shadow
+write that is held for a strobe delays a later read too.
+
+Each reset reaches its domain through a two-stage synchronizer, so it takes
+effect two to three cycles of its clock after it falls at the port and ends
+two to three cycles after it rises. The slave takes a new transfer 8 cycles
+after the core leaves reset. A transfer of which one half (address or data)
+was taken when the core entered reset has its other half taken too and is
+answered with SLVERR. After a reset of the slave alone, it takes no new
+transfer until the core has finished the one passed to it before the reset,
+and drops that transfer's answer. A write response means that
 the write has reached its register or memory word, so a strobe that follows a
 write response at the port copies that write.
 
@@ -366,7 +395,11 @@ Where requests meet
        keeps its value after a commit
    * - two tiles and the gather on one sample buffer
      - one SRAM access a cycle: tile ``2k``'s write first, then tile
-       ``2k+1``'s, then the gather's read
+       ``2k+1``'s, then the gather's read. Each tile port has a one-word
+       holding register and a registered ``word_ready``, so a tile delivers
+       at most one word every other cycle
+   * - a CIC output in the same cycle as ``rsm_valid``
+     - it is newer than the instant and not in its window
    * - an instant that finds a buffer without a free block
      - the instant is dropped from all eight buffers, ``LOST`` counts it and
        the next admitted instant has the loss bit
@@ -376,7 +409,13 @@ Where requests meet
 Output stream
 -------------
 
+The gather visits buffers 0 to 7 in order for each instant and waits for a
+buffer's last word of the instant before it starts the next buffer. An
+instant's blocks are freed when buffer 7's last word of it has been read. The
+loss bit stays pending across readouts until the next admitted instant, and
+the first-instant bit until the first admitted instant of the readout.
+
 ``out_valid`` and ``out_data`` come from registers. Once ``out_valid`` is high
 it stays high with the same word until a cycle in which ``out_ready`` is
 high, which transfers the word. The stream carries the admitted instants in
-order, each as its 128 words in coil order.
+order, each as its ``64*LANES`` words in coil order.

@@ -1,8 +1,9 @@
 dotterel-drx specification
 ==========================
 
-dotterel-drx is the receive datapath of a 128-coil MRI receiver. It takes
-128 converter streams of 16-bit samples at 375 MS/s, mixes each coil down
+dotterel-drx is the receive datapath of an MRI receiver for up to 128 coils,
+64 of them in its present size. It takes one converter stream of 16-bit
+samples at 375 MS/s for each coil, mixes each coil down
 with its own numerically controlled oscillator (NCO), decimates it with a
 fourth-order CIC filter and resamples it to the dwell time of the running
 sequence with a cubic polyphase-Farrow filter. The results leave as 64-bit
@@ -27,7 +28,7 @@ logic that the tiles share.
      - Instances
      - Content
    * - ``drx_tile``
-     - 16 (``u_tile_0`` to ``u_tile_15``)
+     - 16 (``g_tile[0].u_tile`` to ``g_tile[15].u_tile``)
      - ``LANES`` lanes of NCO, CORDIC mixer, CIC decimator and Farrow
        resampler, the held coefficients, the reset tree and the word port
    * - ``drx_top``
@@ -38,7 +39,13 @@ logic that the tiles share.
 
 ``LANES`` is a localparam of ``drx_tile_pkg``. It may be 1 or 2. Lane ``L``
 of tile ``T`` is global lane ``l = LANES*T + L``, and coil ``c`` of that lane is
-global coil ``4*l + c``. With two lanes the block serves 128 coils.
+global coil ``4*l + c``. With two lanes the block serves 128 coils, with one
+lane 64.
+
+``LANES`` is 1. The first synthesis of a two-lane tile gave 51,681 cells
+(17,239 flops), 2.9 times the planned 18,000, so one lane, at about half of
+that, comes nearest to the plan. The block therefore serves 64 coils on 16
+lanes, and the converter ports carry 16 lanes.
 
 Formats
 -------
@@ -74,7 +81,7 @@ Frames and coil slots
 
 A lane serves four interleaved coils, one sample a cycle. ``adc_frame[l]`` is
 high in the cycle in which lane ``l`` carries coil 0, and the converter
-interface asserts it in every fourth cycle for all 32 lanes together. Frame
+interface asserts it in every fourth cycle for all lanes together. Frame
 ``n`` is the group of four cycles that starts with a frame cycle ``t_n``, and
 sample ``n`` of coil ``c`` is on the pins in cycle ``t_n + c``. A lane counts
 coil slots from the last frame cycle, so a frame marker that is not four
@@ -133,7 +140,7 @@ Strobe
 ~~~~~~
 
 A rising edge of ``seq_strobe`` at the port in cycle ``t_e`` reaches the
-contexts of all 32 lanes in cycle ``t_e + 7`` (the event latency). The lanes
+contexts of all lanes in cycle ``t_e + 7`` (the event latency). The lanes
 then copy the shadow words of all four coils to the active words at the end
 of the next cycle in which the NCO reads coil 3. The new words therefore apply
 to every coil from the same frame, the first frame whose coil 0 is on the pins
@@ -346,7 +353,8 @@ Output words
    * - 39:16
      - Q (24-bit)
    * - 15:9
-     - coil number, ``8*T + 4*L + c`` with two lanes (``4*T + c`` with one)
+     - coil number, ``4*l + c`` for coil ``c`` of global lane ``l`` (0 to 63
+       with one lane a tile)
    * - 8:2
      - readout tag, ``seq_tag[6:0]`` at the gate's rising edge
    * - 1
@@ -354,9 +362,9 @@ Output words
    * - 0
      - first instant after a lost instant
 
-The words of each admitted instant leave in coil order, 0 to 127. An instant
-is admitted only if each of the eight sample buffers has a free 16-word block
-for it, so every coil loses the same instants. A lost instant is counted in
+The words of each admitted instant leave in coil order, from coil 0 up. An
+instant is admitted only if each of the eight sample buffers has a free block
+of ``8*LANES`` words for it, so every coil loses the same instants. A lost instant is counted in
 ``LOST``, and the next admitted instant has bit 0 set in all its words. The
 first admitted instant of a readout has bit 1 set. Words of an instant carry
 the readout tag of the readout that issued it, even if a new gate starts
@@ -367,15 +375,16 @@ Throughput
 
 Each lane takes one sample a cycle, so each coil is sampled at 375 MS/s. At
 the shortest dwell time (5 MS/s, instants 300 cycles apart on average) an
-instant brings 16 words to each buffer and 128 words to the stream, 0.43 words
-a cycle. A buffer holds 16 instants, so it rides out about 3.2 us of
+instant brings ``8*LANES`` words to each buffer and ``64*LANES`` words to the
+stream, 0.21 words a cycle with one lane. A buffer of 256 words holds
+``32/LANES`` instants, so with one lane it rides out about 6.4 us of
 ``out_ready`` low.
 
 Sequence event path
 -------------------
 
 Strobe, gate and the decimation ticks pass one fixed path of registers, equal
-for all 32 lanes:
+for all lanes:
 
 .. list-table::
    :header-rows: 1
