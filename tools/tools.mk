@@ -22,3 +22,7 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 # pictures of a DEF come from stock OpenROAD
 PICTURE ?= openroad
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -threads 2 -exit
+
+# the GDS merge runs in KLayout
+STREAM ?= klayout
+STREAM_RUN = $(STREAM) -zz -r
