@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE tile synth-tile floorplan-tile place-tile picture-tile clean-tile
+.PHONY: FORCE tile synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile gds-tile views-tile picture-tile clean-tile
 FORCE:
 
 BUILD := build
@@ -76,13 +76,86 @@ $(eval $(call layout_stage,$(TILE),flow/tile,3_pdn,2_floorplan.odb,,$(TILE_SDC),
 $(eval $(call layout_stage,$(TILE),flow/tile,4_scan,3_pdn.odb,,$(TILE_SDC),$(TILE_VT)))
 $(eval $(call layout_stage,$(TILE),flow/tile,5_place,4_scan.odb,,$(TILE_SDC),$(TILE_VT)))
 $(eval $(call layout_stage,$(TILE),flow/tile,6_detail,5_place.odb,,$(TILE_SDC),$(TILE_VT)))
+$(eval $(call layout_stage,$(TILE),flow/tile,7_cts,6_detail.odb,,$(TILE_SDC),$(TILE_VT)))
+$(eval $(call layout_stage,$(TILE),flow/tile,8_groute,7_cts.odb,,$(TILE_SDC),$(TILE_VT)))
+$(eval $(call layout_stage,$(TILE),flow/tile,9_droute,8_groute.odb,,$(TILE_SDC),$(TILE_VT)))
+$(eval $(call layout_stage,$(TILE),flow/tile,10_finish,9_droute.odb,,$(TILE_SDC),$(TILE_VT)))
 $(eval $(call picture,$(TILE),6_detail,$(TILE_VT)))
 
-tile: place-tile picture-tile
+# The ECO runs on the finished tile and rewrites its final files only where
+# setup, hold or a limit is missed, so that a clean tile stays as it is.
+# The margins raise its aims above 0 ps.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+
+$(TILE)/11_eco.sum: $(TILE)/10_finish.odb FORCE
+	$(call stamp,$@,$(TILE)/final.odb $(TILE)/final.spef flow/tile/11_eco.tcl $(wildcard flow/common/*.tcl) $(TILE_SDC),$(PNR_VERSION) $(TILE_VT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(TILE)/11_eco.done: $(TILE)/11_eco.sum
+	@echo "stage 11_eco, log in $(TILE)/logs/11_eco.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TILE) FLOW_SDC=$(TILE_SDC) FLOW_VT='$(TILE_VT)' THREADS=$(THREADS) \
+	FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(PNR_RUN) flow/tile/11_eco.tcl > $(TILE)/logs/11_eco.log 2>&1 || { tail -20 $(TILE)/logs/11_eco.log; exit 1; }
+	@cat $(TILE)/reports/11_eco.txt
+	@touch $@
+
+# picture of the final layout
+$(TILE)/final.png: $(TILE)/11_eco.done flow/common/picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT='$(TILE_VT)' PICTURE_DEF=$(TILE)/final.def PICTURE_PNG=$@ \
+	$(PICTURE_RUN) flow/common/picture.tcl > $(TILE)/logs/final_picture.log 2>&1
+	@echo "picture in $@"
+
+# GDS of the final layout, each cell from the kit's GDS
+TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE)/final.gds: $(TILE)/11_eco.done flow/common/stream.py
+	@echo "GDS of drx_tile, log in $(TILE)/logs/final_gds.log"
+	@$(STREAM_RUN) flow/common/stream.py -rd def_file=$(TILE)/final.def -rd out_file=$@ \
+	-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(TILE_LEFS)' -rd 'gds_files=$(TILE_CELL_GDS)' \
+	> $(TILE)/logs/final_gds.log 2>&1 || { tail -20 $(TILE)/logs/final_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(TILE)/logs/final_gds.log
+
+# Hand-off views of the routed tile: the abstract, and a timing view for
+# each corner, each written in a session of its own from the constraints
+# without driving cells, whose delay would otherwise enter every arc.
+TILE_VIEWS := $(TILE)/views
+
+$(TILE_VIEWS)/drx_tile_views.sdc: $(TILE_SDC)
+	@mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+
+# $(call tile_timing_view,CORNER,LIB,LEF)
+define tile_timing_view
+	@mkdir -p $(TILE_VIEWS)/logs
+	@echo "tile view at $(1), log in $(TILE_VIEWS)/logs/view_$(1).log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TILE) FLOW_SDC=$(TILE_VIEWS)/drx_tile_views.sdc FLOW_VT='$(TILE_VT)' \
+	THREADS=$(THREADS) VIEW_CORNER=$(1) VIEW_LIB=$(2) VIEW_LEF=$(3) \
+	$(PNR_RUN) flow/tile/views.tcl > $(TILE_VIEWS)/logs/view_$(1).log 2>&1 \
+	|| { tail -20 $(TILE_VIEWS)/logs/view_$(1).log; exit 1; }
+endef
+
+TILE_VIEW_INPUTS := $(TILE)/11_eco.done $(TILE_VIEWS)/drx_tile_views.sdc flow/tile/views.tcl flow/common/stage.tcl
+
+$(TILE_VIEWS)/drx_tile_ss.lib $(TILE_VIEWS)/drx_tile.lef &: $(TILE_VIEW_INPUTS)
+	$(call tile_timing_view,SS,$(TILE_VIEWS)/drx_tile_ss.lib,$(TILE_VIEWS)/drx_tile.lef)
+
+$(TILE_VIEWS)/drx_tile_tt.lib: $(TILE_VIEW_INPUTS)
+	$(call tile_timing_view,TT,$@,)
+
+$(TILE_VIEWS)/drx_tile_ff.lib: $(TILE_VIEW_INPUTS)
+	$(call tile_timing_view,FF,$@,)
+
+tile: finish-tile picture-tile gds-tile views-tile
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/3_pdn.odb
 place-tile: $(TILE)/6_detail.odb
-picture-tile: $(TILE)/6_detail.png
+cts-tile: $(TILE)/7_cts.odb
+route-tile: $(TILE)/9_droute.odb
+finish-tile: $(TILE)/11_eco.done
+gds-tile: $(TILE)/final.gds
+views-tile: $(TILE_VIEWS)/drx_tile.lef $(TILE_VIEWS)/drx_tile_ss.lib $(TILE_VIEWS)/drx_tile_tt.lib $(TILE_VIEWS)/drx_tile_ff.lib
+picture-tile: $(TILE)/6_detail.png $(TILE)/final.png
 
 clean-tile:
 	rm -rf $(TILE)
@@ -91,3 +164,8 @@ clean-tile:
 # drx_top, whose stages use the same rules
 
 include $(wildcard flow/top/top.mk)
+
+# the project's own checks, equivalence and continuous integration
+include tools/checks.mk
+include tools/equiv.mk
+include ci.mk

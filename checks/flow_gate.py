@@ -15,8 +15,8 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["10_finish", "9_droute", "8_groute", "7_cts", "6_detail"]
-ROUTED = ["10_finish", "9_droute"]
+STAGES = ["11_eco", "10_finish", "9_droute", "8_groute", "7_cts", "6_detail"]
+ROUTED = ["11_eco", "10_finish", "9_droute"]
 
 
 def read_pending(path):

@@ -49,7 +49,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_tile_0",
+    "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload"
     ]

@@ -162,8 +162,8 @@ proc scan_loads {net outputs} {
 }
 
 # Trace every chain from its input port to one of the output ports, and
-# return for each its ports, its length and the place of its output pin in
-# database units. A chain that branches, inverts on a wire, ends on a flop
+# return for each its ports, its length, the place of its output pin in
+# database units and its flops in order. A chain that branches, inverts on a wire, ends on a flop
 # that samples a port, or reaches no output port is an error.
 proc trace_chains {inputs outputs} {
   set block [ord::get_db_block]
@@ -172,6 +172,7 @@ proc trace_chains {inputs outputs} {
     set net [[$block findBTerm $input] getNet]
     set count 0
     set last ""
+    set members {}
     while 1 {
       set loads [scan_loads $net $outputs]
       if {[llength $loads] != 1} {
@@ -186,13 +187,192 @@ proc trace_chains {inputs outputs} {
       }
       incr count
       set last $object
+      lappend members $object
       set net [[$object findITerm QN] getNet]
     }
     if {$last ne "" && [samples_port $last]} {
       error "chain from $input ends on [$last getName], which samples a port"
     }
     set box [[lindex [[$block findBTerm $object] getBPins] 0] getBBox]
-    lappend lines [list $input $object $count [$box xMin] [$box yMin]]
+    lappend lines [list $input $object $count [$box xMin] [$box yMin] $members]
   }
   return $lines
+}
+
+# the middle of an instance in database units
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Stitch the chains again once the clock tree stands, so that neighbours on
+# a chain share a clock leaf as far as possible. Two flops on one leaf net
+# see the same clock up to the leaf's last wire, so the shift path between
+# them meets hold without the buffers that flops on far apart leaves need.
+# Each chain keeps its first and last flop, and with them the ports and the
+# wiring at both ends. The leaves are dealt to the chains from west to east
+# by their middle, in equal shares of flops. Each chain runs north through
+# the west half of its leaves and back south through the east half, and
+# within a leaf it goes on to the nearest flop left.
+proc stitch_by_clock_leaf {inputs outputs limit} {
+  set chains [trace_chains $inputs $outputs]
+
+  # keep each chain's ends, and deal out every other flop by its leaf net
+  set ends {}
+  foreach chain $chains {
+    set members [lindex $chain 5]
+    dict set ends [lindex $members 0] 1
+    dict set ends [lindex $members end] 1
+  }
+  set leaves {}
+  set flops 0
+  foreach chain $chains {
+    foreach flop [lindex $chain 5] {
+      incr flops
+      if {[dict exists $ends $flop]} {
+        continue
+      }
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+  }
+
+  # sort the leaves by the middle of their flops, west to east
+  set ranked {}
+  dict for {leaf members} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach flop $members {
+      lassign [inst_center $flop] fx fy
+      set x [expr {$x + $fx}]
+      set y [expr {$y + $fy}]
+    }
+    set count [llength $members]
+    lappend ranked [list [expr {$x / $count}] [expr {$y / $count}] $members]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+
+  # give each chain its share of the flops in whole leaves
+  set share [expr {double($flops) / [llength $chains]}]
+  set dealt 0
+  set groups [lrepeat [llength $chains] {}]
+  foreach leaf $ranked {
+    set count [llength [lindex $leaf 2]]
+    set chain [expr {min([llength $chains] - 1, int(($dealt + $count / 2.0) / $share))}]
+    lset groups $chain [concat [lindex $groups $chain] [list $leaf]]
+    incr dealt $count
+  }
+
+  # order each chain's leaves up the west half and down the east half, and link it
+  set lengths {}
+  foreach chain $chains group $groups {
+    set members [lindex $chain 5]
+    set first [lindex $members 0]
+    set last [lindex $members end]
+    set middle [lindex [lsort -real [lmap leaf $group { lindex $leaf 0 }]] [expr {[llength $group] / 2}]]
+    set west {}
+    set east {}
+    foreach leaf $group {
+      if {[lindex $leaf 0] < $middle} {
+        lappend west $leaf
+      } else {
+        lappend east $leaf
+      }
+    }
+    set order [list $first]
+    foreach leaf [concat [lsort -real -index 1 $west] [lsort -real -decreasing -index 1 $east]] {
+      lappend order {*}[nearest_path [lindex $order end] [lindex $leaf 2]]
+    }
+    lappend order $last
+    if {[llength $order] > $limit} {
+      error "chain [lindex $chain 0] would take [llength $order] flops, over the limit of $limit"
+    }
+
+    # feed every flop after the first from the output of the one before it
+    for {set k 1} {$k < [llength $order]} {incr k} {
+      set scan_input [[lindex $order $k] findITerm SI]
+      set net [[[lindex $order [expr {$k - 1}]] findITerm QN] getNet]
+      if {[$scan_input getNet] ne $net} {
+        $scan_input disconnect
+        $scan_input connect $net
+      }
+    }
+    lappend lengths [llength $order]
+  }
+  remove_unloaded_repeaters
+  return $lengths
+}
+
+# the given flops in the order of a walk that goes on to the nearest one left, from a start flop
+proc nearest_path {start flops} {
+  lassign [inst_center $start] x y
+  set left [lmap flop $flops { list {*}[inst_center $flop] $flop }]
+  set path {}
+  while {[llength $left]} {
+    set best 0
+    set distance 1e18
+    for {set k 0} {$k < [llength $left]} {incr k} {
+      lassign [lindex $left $k] fx fy
+      set step [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$step < $distance} {
+        set distance $step
+        set best $k
+      }
+    }
+    lassign [lindex $left $best] x y flop
+    lappend path $flop
+    set left [lreplace $left $best $best]
+  }
+  return $path
+}
+
+# remove buffers and inverters that drive nothing, and their nets, until none is left
+proc remove_unloaded_repeaters {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[repeater_kind [$inst getMaster]] eq "" || [$inst isFixed]} {
+        continue
+      }
+      set output [signal_net $inst 1]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "removed $removed buffers and inverters without loads"
+}
+
+# Trace the chains of the given ports and hold them to the scan rules: no
+# chain over the limit, every scan flop on a chain, and each output on the
+# south edge. The report lists each chain.
+proc check_south_chains {report inputs outputs limit} {
+  set block [ord::get_db_block]
+  set chained 0
+  set lines {}
+  foreach chain [trace_chains $inputs $outputs] {
+    lassign $chain input output count x y
+    if {$count > $limit} {
+      error "$input has $count flops, over the limit of $limit"
+    }
+    if {$y > [[$block getCoreArea] yMin]} {
+      error "$output is not on the south edge"
+    }
+    incr chained $count
+    lappend lines [format "%-14s %-15s %4d flops  output at x %.2f um" $input $output $count [expr {$x / 1000.0}]]
+  }
+  set flops [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+  if {$chained != $flops} {
+    error "$chained of $flops flops are on chains"
+  }
+  lappend lines "$chained flops on [llength $inputs] chains"
+  write_report $report $lines
 }

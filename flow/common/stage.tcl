@@ -1,15 +1,27 @@
 # Stage procedures
 
-# read the kit's layers, cells and slow corner for the threshold flavours in use
-proc read_kit {} {
+# Read the kit's layers and cells, and the Liberty of each corner for the
+# threshold flavours in use. With several corners each gets its own timing
+# scene, named in lower case (ss, ff).
+proc read_kit {{corners SS}} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $::env(FLOW_VT) {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  foreach vt $::env(FLOW_VT) {
-    foreach group {SIMPLE INVBUF AO OA SEQ} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+  }
+  foreach corner $corners {
+    foreach vt $::env(FLOW_VT) {
+      foreach group {SIMPLE INVBUF AO OA SEQ} {
+        set files [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]
+        if {[llength $corners] > 1} {
+          read_liberty -corner [string tolower $corner] $files
+        } else {
+          read_liberty $files
+        }
+      }
     }
   }
   set_thread_count $::env(THREADS)
@@ -20,16 +32,26 @@ proc bar_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 }
 
-# read the mode's constraints with the shift paths left timed, and the wire values
+# Read the mode's constraints with the shift paths left timed, and the wire
+# values. Once the tree is built (::clock_tree_built), the port budgets count
+# from the mean arrival at the registers, every clock is propagated, clock
+# wires are estimated on M5, which carries most of the tree, and estimates
+# follow the extraction rules. The platform's clock wire value of 51 ohm/um
+# is nearly three times the resistance of M5.
 proc read_constraints {} {
   set ::scan_free 1
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer M5
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
 }
 
-# open the database that a stage left
-proc open_stage {stage} {
-  read_kit
+# open the database that a stage left, at the given corners
+proc open_stage {stage {corners SS}} {
+  read_kit $corners
   read_db $::env(FLOW_BUILD)/$stage.odb
   bar_cells
   read_constraints
@@ -76,8 +98,8 @@ proc write_report {name lines} {
   close $channel
 }
 
-# write the figures of a placed stage for the run table
-proc write_figures {name} {
+# write the figures of a placed stage for the run table, and any further lines
+proc write_figures {name {more {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -93,19 +115,75 @@ proc write_figures {name} {
       set tap_area [expr {$tap_area + $area}]
       continue
     }
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match SDFH* [$master getName]]} {
       incr flops
     }
   }
-  write_report $name [list \
+  set lines [list \
     [format "setup_wns_ps %.1f" [sta::worst_slack -max]] \
     [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
-    [format "hold_wns_ps %.1f" [sta::worst_slack -min]] \
+    [format "hold_wns_ps %.1f" [sta::worst_slack -min]]]
+
+  # add each corner's own slacks where several are loaded
+  set scenes [sta::scenes]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      set corner [$scene name]
+      foreach {side kind} {max setup min hold} {
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        lappend lines [format "${kind}_wns_${corner}_ps %.1f" $worst] [format "${kind}_tns_${corner}_ps %.1f" $total]
+      }
+    }
+  }
+
+  write_report $name [concat $lines [list \
     "cells $cells" \
     "flops $flops" \
     [format "cell_area_um2 %.1f" $cell_area] \
     [format "core_area_um2 %.1f" $core_area] \
-    [format "utilization_pct %.1f" [expr {100 * ($cell_area + $tap_area) / $core_area}]]]
+    [format "utilization_pct %.1f" [expr {100 * ($cell_area + $tap_area) / $core_area}]]] $more]
+}
+
+# read the figures that an earlier stage wrote, as a dictionary
+proc read_figures {name} {
+  set figures {}
+  set report [open $::env(FLOW_BUILD)/reports/$name]
+  foreach line [split [read $report] "\n"] {
+    if {[llength $line] == 2} {
+      dict set figures {*}$line
+    }
+  }
+  close $report
+  return $figures
+}
+
+# check the routed layout against the router's rules and return the count of violations
+proc count_route_violations {name} {
+  set file $::env(FLOW_BUILD)/reports/$name
+  drt::check_drc -output_file $file
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# count the signal nets with two pins or more that have no wire
+proc count_unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
 }

@@ -10,30 +10,10 @@ optimize_mirroring
 check_placement -verbose
 
 # Trace the chains after repair, which may have buffered their wires, and
-# hold them to the scan rules: no chain over the limit, every flop on a
-# chain, and both ends on the south edge.
-set block [ord::get_db_block]
+# hold them to the scan rules.
 set inputs [lmap port [get_ports {scan_in[*]}] { get_name $port }]
 set outputs [lmap port [get_ports {scan_out[*]}] { get_name $port }]
-set chained 0
-set lines {}
-foreach chain [trace_chains $inputs $outputs] {
-  lassign $chain input output count x y
-  if {$count > $::env(FLOW_CHAIN_LIMIT)} {
-    error "$input has $count flops"
-  }
-  if {$y > [[$block getCoreArea] yMin]} {
-    error "$output is not on the south edge"
-  }
-  incr chained $count
-  lappend lines [format "%-14s %-15s %4d flops  output at x %.2f um" $input $output $count [expr {$x / 1000.0}]]
-}
-set flops [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
-if {$chained != $flops} {
-  error "$chained of $flops flops are on chains"
-}
-lappend lines "$chained flops on [llength $inputs] chains"
-write_report 6_detail_chains.txt $lines
+check_south_chains 6_detail_chains.txt $inputs $outputs $::env(FLOW_CHAIN_LIMIT)
 
 # join the supply pins of the new buffers
 global_connect
