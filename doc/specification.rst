@@ -457,6 +457,95 @@ is the time left for the master's own clock tree.
 In ``shift`` mode ``test_mode`` holds the divider's gate open, so ``aclk``
 equals ``clk``, and every register shifts on ``clk`` at 100 MHz.
 
+Floorplan
+---------
+
+The outline is long and narrow, about 6:1, set by the two neighbours. The
+sixteen tiles stand in one row along the south edge in tile order from west
+to east, and the spine along the north edge holds the top logic and all ten
+SRAMs. Converter inputs and the tiles' scan ports are on the south edge, the
+output stream, ``clk`` and ``rst_n`` at the centre of the north edge, and the
+AXI4-Lite port, ``aclk_out``, ``arst_n`` and the sequence event port on the
+west edge.
+
+Tile
+~~~~
+
+The tile's core is sized from its synthesized cell area with every flop
+counted as its scan twin, at 68% utilization. The one-lane tile has 4,995 um2
+of cells, so its core is 7,345 um2. Its width ``w`` follows from the 6:1
+outline of the block: with a spine of 50 um and channels of 5 um, sixteen
+tiles satisfy ``16w + 15 * 5 = 6 * (7345 / w + 50)``, which gives
+``w = 59.8`` um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - tile core
+     - 59.778 by 122.040 um
+   * - tile outline, with 1.08 um margins
+     - 61.938 by 124.200 um
+   * - routing layers
+     - M1 to M6, supply pins on M6
+
+The lane runs from its converter pins on the south edge through the mixer
+and the CIC to the resampler at the north edge, where the broadcast enters
+and the words leave.
+
+Block
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - spine height
+     - 55.08 um
+     - the SRAM's 42.0 um and 24 rows above and below it
+   * - south strip
+     - 3.24 um
+     - 12 rows for the port buffers of the converter and scan inputs
+   * - core height
+     - 182.52 um
+     - 3.24 + 124.20 + 55.08
+   * - die height
+     - 184.68 um
+     - 1.08 um margins
+   * - channel between tiles
+     - 7.614 um
+     - the rest of 6 times the die height after 16 tiles, on a 0.432 um grid,
+       within 2 to 10 um
+   * - core width
+     - 1105.218 um
+     - 16 * 61.938 + 15 * 7.614
+   * - die
+     - 1107.810 by 184.680 um
+     - 6.00 to 1
+
+Sample buffer ``k`` stands over tiles ``2k`` and ``2k+1``, so each tile's
+words go straight north. The coefficient SRAMs and the sequence timing unit
+stand at the spine's centre, which halves the longest broadcast to about
+550 um. The SRAMs stand unrotated, mirrored where needed so that their pins
+face the centre. The top's 4,476 um2 of cells fill 8.3% of the spine's area
+beside the SRAMs, so the spine's height is set by the SRAMs and not by the
+logic. The top routes on M1 to M7, and its broadcast trunk and output gather
+run along the spine.
+
+Power
+-----
+
+The tile's grid has M1 rails and straps up to M6, whose straps are its
+supply pins. The block's mesh on M8 and M9 covers the whole die, reaches the
+tiles' pins on M6 through M7, and feeds the spine's cells through straps on
+M5 to M7. Each SRAM is counted at 3 mW. The static drop of 3% a rail is
+shared out between the levels: 1% inside a tile from its M6 pins and 2% at
+the block from the feed points on M9. SLVT cells are kept to at most 28% of
+the cells over both levels; the flow uses LVT cells alone.
+
 Scan
 ----
 

@@ -40,3 +40,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[4]"]
+reason = "the lane bit of the configuration address selects nothing with one lane a tile"
+
+[[allow]]
+what = "unread_input"
+names = ["cic_rate_shift[4]"]
+reason = "the lanes use s(R) - 10, which lies in 0 to 12, so the subtraction modulo 16 reads only the low four bits"
+
+# The tile is tested where it stands, in the top's bench, whose RTL holds the
+# top's SRAMs.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
