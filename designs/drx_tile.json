@@ -51,7 +51,17 @@
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=strobe_slots",
+      "+test=gate_ratio",
+      "+test=rates",
+      "+test=fullscale",
+      "+test=overflow",
+      "+test=axi_cases",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_min",
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",
