@@ -20,3 +20,26 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-23,top-centre-gather,drx_top,6_detail,+35.8,0,+7.9,70395,-,-,-,8825,gather held between the coefficient SRAMs too; not kept
 2026-12-23,top-centre-wide,drx_top,6_detail,+23.3,0,+6.7,274,-,-,-,8825,centre gap at 35% density; not kept
 2026-12-23,top-placed,drx_top,6_detail,+47.1,0,+7.0,3,-,4950.5,29335,8825,ports at their pins; slave and divider west; sequence timing and coefficient store at the centre
+2026-12-23,lanes-one-placement,drx_tile,6_detail,+39.2,0,+6.8,0,-,5090.6,27846,9008,LANES=1; RTL of 08:35 (26564 cells at synthesis); ideal clocks; 32 chains of 282; 12.1% of M2 to M6 tracks at a trial global route
+2026-12-23,first-route,drx_tile,10_finish,+21.7,0,+6.6,0,0,5349.7,30198,9172,RTL of 08:41; clock tree to detailed route; hold margins 8 ps after the tree and 6 ps at global route; SS setup and FF hold on extracted parasitics; sign-off 25.0 and 6.5 ps
+2026-12-23,hold-margin-12-10,drx_tile,10_finish,+22.0,0,+10.5,0,0,5474.1,31764,9172,trial on the RTL of 08:41; hold margins 12 ps after the tree and 10 ps at global route
+2026-12-23,hold-margin-10-8,drx_tile,10_finish,+21.2,0,+8.1,0,0,5410.7,31010,9172,trial on the RTL of 08:41; hold margins 10 and 8 ps; taken
+2026-12-23,hold-margin,drx_tile,10_finish,+26.3,0,+8.1,0,0,5412.2,31023,9184,RTL of 08:46; hold margins 10 and 8 ps; 3456 hold buffers (2834 of them on scan inputs alone); sign-off 31.2 and 7.4 ps
+2026-12-23,chains-by-leaf,drx_tile,10_finish,+27.5,0,+10.3,0,0,5223.2,28536,9184,same RTL; chains stitched again by clock leaf after the tree; 1006 hold buffers; chains of 221 to 304 flops
+2026-12-23,eco-trial,drx_tile,11_eco,+29.5,0,+14.0,0,0,-,-,9184,copy of the chains-by-leaf tile; ECO aims 30 ps setup and 14 ps hold; 1653 nets rerouted with 0 violations; not kept
+2026-12-23,chains-by-place-control,drx_tile,10_finish,+25.7,0,+7.6,0,0,5419.2,31065,9186,trial on the RTL of 09:06 without stitching again after the tree; 3784 hold buffers; 95137 um of wire
+2026-12-23,chains-by-leaf-walk,drx_tile,10_finish,+27.8,0,+9.2,0,0,5247.7,28682,9186,RTL of 09:06; each leaf walked to the nearest flop; 1180 hold buffers; 107114 um of wire; sign-off 31.1 and 7.0 ps
+2026-12-23,tile-handoff,drx_tile,10_finish,+27.0,0,+8.3,0,0,5240.6,28483,9202,RTL of 09:17; ECO had nothing to repair; views and GDS written; sign-off 31.2 and 8.3 ps; shift simulation of the routed netlist 32 chains passed
+2026-12-23,top-cts-one-trunk,drx_top,7_cts,+14.1,0,+5.4,-,-,-,-,8825,tile views of 08:48; tiles' latency as delay in each column; 3629 hold buffers with the kit's hold buffers freed (6958 without)
+2026-12-23,top-groute-flank-16,drx_top,8_groute,-,-,-,36,-,-,-,8825,coefficient SRAMs 31 um apart with 16 rows over and under every SRAM; stopped at global route
+2026-12-23,top-groute-flank-24,drx_top,8_groute,-,-,-,1542,-,-,-,8825,as before with 24 rows; stopped at global route
+2026-12-23,top-groute-flank-32,drx_top,8_groute,-97.4,-921.8,+7.5,0,-,-,-,8825,as before with 32 rows; routes detoured round the cuts; not kept
+2026-12-23,top-groute-pair-16,drx_top,8_groute,-16.6,-52.6,+7.3,0,-,-,-,8825,coefficient SRAMs back to back with 16 rows; not kept
+2026-12-23,top-groute-pair-24,drx_top,8_groute,+9.9,0,+5.8,0,-,-,-,8825,coefficient SRAMs back to back with 24 rows; kept
+2026-12-23,top-groute-one-trunk,drx_top,8_groute,-24.5,-98.0,+7.9,0,-,-,-,8896,tiles' latency in each column; worst paths centre to far end with 6.5 ps of reconvergence credit
+2026-12-23,top-groute-two-trunks,drx_top,8_groute,+1.1,0,+5.8,0,-,-,-,8925,tiles' latency in the root of a register trunk of its own; 18.6 ps of credit on the same paths
+2026-12-23,top-droute-first,drx_top,9_droute,-2.0,-2.0,+2.0,0,23,-,-,8925,M6 spacing between core straps and tile 12; tile grid halo of 0.5 um added
+2026-12-23,top-routed-tool-tree-repair,drx_top,9_droute,+12.2,0,+3.4,0,0,-,-,8925,leaves evened at global route by the layout tool's own repair; not kept
+2026-12-23,top-droute-leaves-free,drx_top,9_droute,-28.5,-,+3.1,0,0,-,-,8925,leaves not evened at global route
+2026-12-23,top-routed,drx_top,10_finish,+9.4,0,+4.9,0,0,6081.3,43470,8925,leaves trimmed by driver size; extracted at SS and FF; ECO found nothing; GDS with 16 tile GDS and empty SRAM cells
+2026-12-23,top-eco-trial,drx_top,11_eco,-4.8,-,+10.6,0,0,-,-,8925,copy of the routed top; ECO aims 15 ps setup and 6 ps hold; 4165 nets rerouted clean; setup lost on the new wires; not kept

@@ -53,27 +53,32 @@ set srams [instances_of fakeram_256x64]
 puts [format "%d tiles of %.3f by %.3f um, %d SRAMs of %.3f by %.3f um" \
   [llength $tiles] $tile_width $tile_height [llength $srams] $sram_width $sram_height]
 
-# The spine holds the SRAMs upright with 16 rows above and below them for
-# the logic and the trunk along it. The south strip under the tiles holds
-# the buffers of the converter and scan ports.
+# The spine holds the SRAMs upright with 24 rows above and below them for
+# the logic and the trunk along it. Where an SRAM stands, east-west wires
+# cross only in these rows and on M6 over it, and about 1,100 nets cross
+# near the centre. With 16 rows that cut has about 1,070 tracks, which
+# routed without overflow but with detours that missed setup, and 24 rows
+# give it about 1,340. The south strip under the tiles holds the buffers of
+# the converter and scan ports.
 set row_height 0.27
-set spine_margin [expr {16 * $row_height}]
+set spine_margin [expr {24 * $row_height}]
 set spine_height [expr {$row_height * ceil(($sram_height + 2 * $spine_margin) / $row_height)}]
 set south_height [expr {12 * $row_height}]
 set core_height [expr {$south_height + $tile_height + $spine_height}]
 
 # Make the die about 6:1 and give the channels between tiles what the row of
-# tiles leaves, on a grid of 0.432 um that both the site and the M5 tracks
-# divide, so that every tile's pins stay on the top's tracks.
+# tiles leaves. The tile pitch, not the channel, is rounded to a grid of
+# 0.432 um that both the site and the M5 tracks divide, so that the pins of
+# every tile stay on the top's tracks whatever the tile's own width.
 set margin_x 1.296
 set margin_y 1.08
 set grid 0.432
 set die_height [expr {$core_height + 2 * $margin_y}]
 set count [llength $tiles]
 set room [expr {6 * $die_height - 2 * $margin_x - $count * $tile_width}]
-set channel [expr {$grid * round($room / ($count - 1) / $grid)}]
-set channel [expr {min(max($channel, 5 * $grid), 23 * $grid)}]
-set pitch [expr {$tile_width + $channel}]
+set pitch [expr {$grid * round(($tile_width + $room / ($count - 1)) / $grid)}]
+set pitch [expr {min(max($pitch, $grid * ceil(($tile_width + 2.0) / $grid)), $grid * floor(($tile_width + 10.0) / $grid))}]
+set channel [expr {$pitch - $tile_width}]
 set core_width [expr {$count * $tile_width + ($count - 1) * $channel}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 puts [format "spine %.2f um, south strip %.2f um, channels %.3f um" $spine_height $south_height $channel]
@@ -96,18 +101,20 @@ foreach inst $tiles {
 }
 
 # Place each SRAM by the data it stores. A sample buffer takes its words
-# from the tiles that its write data reaches back to and stands over the
-# middle of them. The coefficient SRAMs, which no tile writes, stand as a
-# pair at the spine's centre with the coefficient store and the sequence
-# timing between them. The gap takes the area of these and of the gather at
-# half density, because the gather's read buses meet there too. Every SRAM
-# faces its pins to the spine's centre, where the gather and the broadcast
-# start.
+# from the tiles that its write data reaches back to, stands over the middle
+# of them and faces its pins to the spine's centre, where the gather and the
+# broadcast start. The coefficient SRAMs, which no tile writes, stand back
+# to back at the centre, each facing its pins outward to the half of the
+# coefficient store beside it. Standing apart with the centre's logic
+# between them, they walled that logic in, and the east-west wires through
+# the two narrow cuts beside it overflowed the route. The room beside the
+# pair takes the area of the coefficient store, the sequence timing and the
+# gather at half density.
 set spine_y [expr {$tile_y + $tile_height}]
 set sram_y [expr {$spine_y + ($spine_height - $sram_height) / 2}]
 set centre [expr {$die_width / 2}]
-set centre_gap [expr {$grid * ceil($centre_area / 0.5 / $spine_height / $grid)}]
-puts [format "centre gap between the coefficient SRAMs %.3f um" $centre_gap]
+set centre_room [expr {$grid * ceil($centre_area / 0.5 / $spine_height / $grid)}]
+puts [format "room beside the coefficient SRAMs %.3f um" $centre_room]
 set pair {}
 foreach inst $srams {
   set writers [fanin_masters [$inst findITerm {wd_in[0]}] drx_tile 8]
@@ -126,10 +133,10 @@ foreach inst $srams {
 if {[llength $pair] != 2} {
   error "expected two SRAMs that no tile writes, found [llength $pair]"
 }
-place_macro -macro_name [[lindex $pair 0] getName] -orientation MY \
-  -location [list [expr {$centre - $centre_gap / 2 - $sram_width}] $sram_y]
-place_macro -macro_name [[lindex $pair 1] getName] -orientation R0 \
-  -location [list [expr {$centre + $centre_gap / 2}] $sram_y]
+place_macro -macro_name [[lindex $pair 0] getName] -orientation R0 \
+  -location [list [expr {$centre - $sram_width}] $sram_y]
+place_macro -macro_name [[lindex $pair 1] getName] -orientation MY \
+  -location [list $centre $sram_y]
 
 # report where every macro stands
 set lines {}
@@ -157,7 +164,7 @@ swap_scan_flops scan_en
 
 # Hold the port registers at their pins, the AXI4-Lite slave and the clock
 # divider at the west end, and the sequence timing and the coefficient store
-# between the coefficient SRAMs, for global placement. The west end takes
+# in the room around the coefficient SRAMs, for global placement. The west end takes
 # the slave's area at half density over the spine's height. The gather stays
 # free, because its eight read buses overflowed the routes between the SRAMs
 # when it was held there too.
@@ -165,9 +172,8 @@ set reach 15.0
 set west_width [expr {max(2 * $reach, $grid * ceil($west_area / 0.5 / $spine_height / $grid))}]
 set core_x1 $margin_x
 set core_y2 [expr {$margin_y + $core_height}]
-set pair_box [[lindex $pair 0] getBBox]
-set centre_x1 [expr {[$pair_box xMax] / double($dbu)}]
-set centre_x2 [expr {[[[lindex $pair 1] getBBox] xMin] / double($dbu)}]
+set centre_x1 [expr {[[[lindex $pair 0] getBBox] xMin] / double($dbu) - $centre_room / 2}]
+set centre_x2 [expr {[[[lindex $pair 1] getBBox] xMax] / double($dbu) + $centre_room / 2}]
 set units [list \
   [list axi [list $core_x1 $spine_y [expr {$core_x1 + $west_width}] $core_y2] {u_axi_slave.* u_axi_reset_sync.* u_clock_div.*}] \
   [list centre [list $centre_x1 $spine_y $centre_x2 $core_y2] {u_seq_timing.* u_coef_store.*}]]

@@ -30,8 +30,10 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# join each tile's M6 supply pins to the M7 straps above it
-define_pdn_grid -name tile -macro -cells drx_tile
+# Join each tile's M6 supply pins to the M7 straps above it. The halo ends
+# the core's M5 and M6 straps clear of the tile, because a strap that
+# stopped on its edge came within the M6 spacing of its obstruction.
+define_pdn_grid -name tile -macro -cells drx_tile -halo 0.5
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # join each SRAM's M4 supply pins to the M5 straps over it

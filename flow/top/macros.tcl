@@ -98,7 +98,7 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# write the top's own figures of a placed stage, macros and taps apart
+# write the top's own figures of a placed stage, macros, taps and fillers apart
 proc write_top_figures {name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -111,7 +111,7 @@ proc write_top_figures {name} {
       incr macros
       continue
     }
-    if {[$master getType] eq "CORE_WELLTAP"} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
@@ -126,4 +126,17 @@ proc write_top_figures {name} {
     "cells $cells" \
     [format "cell_area_um2 %.1f" $area] \
     [format "die_um %.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]]
+}
+
+# Open a stage at the slow and fast corners, each with its own tile view.
+# The SRAM has a typical view only, which both corners take.
+proc open_top_corners {stage} {
+  read_kit {SS FF}
+  foreach corner {ss ff} {
+    read_liberty -corner $corner $::env(TOP_TILE_LIB_[string toupper $corner])
+    read_liberty -corner $corner $::env(TOP_SRAM_LIB)
+  }
+  read_db $::env(FLOW_BUILD)/$stage.odb
+  bar_cells
+  read_constraints
 }

@@ -1,8 +1,17 @@
 # drx_top
 
-.PHONY: top synth-top views-top floorplan-top place-top picture-top congestion-top clean-top
+.PHONY: top synth-top views-top floorplan-top place-top cts-top route-top finish-top gds-top picture-top congestion-top clean-top
 
 TOP := $(BUILD)/drx_top
+
+# The top's synthesis and layout run on six threads, beside the tile's own.
+# The stage rules take the thread count when they are defined, so it is set
+# for the rules below and given back at the end of this file.
+TOP_THREADS ?= 6
+TILE_THREADS := $(THREADS)
+THREADS := $(TOP_THREADS)
+$(TOP)/%: THREADS = $(TOP_THREADS)
+
 TOP_VT := L
 TOP_SDC := constraints/drx_top_func.sdc
 TOP_RTL := rtl/top/drx_top_pkg.sv rtl/tile/drx_tile_pkg.sv \
@@ -12,15 +21,17 @@ TOP_RTL := rtl/top/drx_top_pkg.sv rtl/tile/drx_tile_pkg.sv \
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# Tile views. By default they are written here from the tile's placed
-# database, each corner in a session of its own. Point TILE_LEF and
-# TILE_LIB_SS at the tile flow's own views to use those instead.
+# Tile views. The top takes the tile flow's views of the routed tile where
+# they stand. Without them, provisional views are written here from the
+# tile's placed database, each corner in a session of its own.
 TOP_VIEWS := $(TOP)/views
 TILE_PLACED ?= $(TILE)/6_detail.odb
-TILE_LEF ?= $(TOP_VIEWS)/drx_tile.lef
-TILE_LIB_SS ?= $(TOP_VIEWS)/drx_tile_ss.lib
-TILE_LIB_TT ?= $(TOP_VIEWS)/drx_tile_tt.lib
-TILE_LIB_FF ?= $(TOP_VIEWS)/drx_tile_ff.lib
+handoff_or_provisional = $(if $(wildcard $(TILE_VIEWS)/$(1)),$(TILE_VIEWS)/$(1),$(TOP_VIEWS)/$(1))
+TILE_LEF ?= $(call handoff_or_provisional,drx_tile.lef)
+TILE_LIB_SS ?= $(call handoff_or_provisional,drx_tile_ss.lib)
+TILE_LIB_TT ?= $(call handoff_or_provisional,drx_tile_tt.lib)
+TILE_LIB_FF ?= $(call handoff_or_provisional,drx_tile_ff.lib)
+TILE_GDS ?= $(TILE)/final.gds
 
 # run the view script at a corner: $(call tile_view,CORNER,LIB,LEF)
 define tile_view
@@ -66,6 +77,57 @@ $(eval $(call layout_stage,$(TOP),flow/top,5_place,4_scan.odb,$(TOP_SCRIPTS),$(T
 $(eval $(call layout_stage,$(TOP),flow/top,6_detail,5_place.odb,$(TOP_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
 $(TOP)/2_floorplan.sum $(TOP)/3_pdn.sum $(TOP)/4_scan.sum $(TOP)/5_place.sum $(TOP)/6_detail.sum: $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
 
+# Clock tree, routes and finish, timed at the slow and fast corners with
+# the tiles' views of both. The SRAM's typical view serves both.
+TOP_CORNER_LIBS := $(TILE_LIB_SS) $(TILE_LIB_FF) $(SRAM_LIB)
+TOP_LATE_SCRIPTS := $(TOP_SCRIPTS) flow/top/clock.tcl $(TOP_CORNER_LIBS)
+TOP_CORNER_ENV = TOP_TILE_LIB_SS=$(TILE_LIB_SS) TOP_TILE_LIB_FF=$(TILE_LIB_FF) TOP_SRAM_LIB=$(SRAM_LIB)
+$(TOP)/%.odb: export TOP_TILE_LIB_SS := $(TILE_LIB_SS)
+$(TOP)/%.odb: export TOP_TILE_LIB_FF := $(TILE_LIB_FF)
+$(TOP)/%.odb: export TOP_SRAM_LIB := $(SRAM_LIB)
+$(eval $(call layout_stage,$(TOP),flow/top,7_cts,6_detail.odb,$(TOP_LATE_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
+$(eval $(call layout_stage,$(TOP),flow/top,8_groute,7_cts.odb,$(TOP_LATE_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
+$(eval $(call layout_stage,$(TOP),flow/top,9_droute,8_groute.odb,$(TOP_LATE_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
+$(eval $(call layout_stage,$(TOP),flow/top,10_finish,9_droute.odb,$(TOP_LATE_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
+$(TOP)/7_cts.sum $(TOP)/8_groute.sum $(TOP)/9_droute.sum $(TOP)/10_finish.sum: $(TOP_CORNER_LIBS)
+
+# The ECO runs on the finished top and rewrites its final files only where
+# setup, hold or a limit is missed. The margins raise its aims above 0 ps.
+TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_HOLD_MARGIN ?= 0
+
+$(TOP)/11_eco.sum: $(TOP)/10_finish.odb FORCE
+	$(call stamp,$@,$(TOP)/final.odb $(TOP)/final.spef flow/top/11_eco.tcl $(TOP_LATE_SCRIPTS) $(wildcard flow/common/*.tcl) $(TOP_SDC),$(PNR_VERSION) $(TOP_VT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN))
+
+$(TOP)/11_eco.done: $(TOP)/11_eco.sum
+	@echo "stage 11_eco, log in $(TOP)/logs/11_eco.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_VT='$(TOP_VT)' THREADS=$(THREADS) $(TOP_CORNER_ENV) \
+	FLOW_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	$(PNR_RUN) flow/top/11_eco.tcl > $(TOP)/logs/11_eco.log 2>&1 || { tail -20 $(TOP)/logs/11_eco.log; exit 1; }
+	@cat $(TOP)/reports/11_eco.txt
+	@touch $@
+
+# GDS of the final layout, with the kit's cells, the tile's own GDS for all
+# sixteen tiles, and the SRAM as an empty cell, since the kit has no layout
+# of it
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_MACRO_LEFS)
+TOP_CELL_GDS := $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP)/final.gds: $(TOP)/11_eco.done $(TILE_GDS) flow/top/merge.py
+	@echo "GDS of drx_top, log in $(TOP)/logs/final_gds.log"
+	@$(STREAM_RUN) flow/top/merge.py -rd def_file=$(TOP)/final.def -rd out_file=$@ \
+	-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(TOP_LEFS)' \
+	-rd 'gds_files=$(TOP_CELL_GDS) $(TILE_GDS)' -rd 'empty_cells=fakeram_256x64' \
+	> $(TOP)/logs/final_gds.log 2>&1 || { tail -20 $(TOP)/logs/final_gds.log; rm -f $@; exit 1; }
+	@tail -3 $(TOP)/logs/final_gds.log
+
+# picture of the final layout
+$(TOP)/final.png: $(TOP)/11_eco.done flow/top/picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT='$(TOP_VT)' TOP_MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ \
+	$(PICTURE_RUN) flow/top/picture.tcl > $(TOP)/logs/final_picture.log 2>&1
+	@echo "picture in $@"
+
 # picture of the placed top, macros drawn from their abstracts
 $(TOP)/6_detail.png: $(TOP)/6_detail.odb flow/top/picture.tcl
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT='$(TOP_VT)' TOP_MACRO_LEFS='$(TOP_MACRO_LEFS)' \
@@ -81,13 +143,19 @@ $(TOP)/reports/6_detail_congestion.txt: $(TOP)/6_detail.odb flow/top/congestion.
 	$(PNR_RUN) flow/top/congestion.tcl > $(TOP)/logs/6_detail_congestion.log 2>&1 \
 	|| { tail -20 $(TOP)/logs/6_detail_congestion.log; exit 1; }
 
-top: place-top picture-top congestion-top
+top: finish-top gds-top picture-top congestion-top
 views-top: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/6_detail.odb
-picture-top: $(TOP)/6_detail.png
+cts-top: $(TOP)/7_cts.odb
+route-top: $(TOP)/9_droute.odb
+finish-top: $(TOP)/11_eco.done
+gds-top: $(TOP)/final.gds
+picture-top: $(TOP)/6_detail.png $(TOP)/final.png
 congestion-top: $(TOP)/reports/6_detail_congestion.txt
 
 clean-top:
 	rm -rf $(TOP)
+
+THREADS := $(TILE_THREADS)
