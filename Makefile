@@ -169,3 +169,4 @@ include $(wildcard flow/top/top.mk)
 include tools/checks.mk
 include tools/equiv.mk
 include ci.mk
+include tools/integration.mk

@@ -18,15 +18,21 @@ ci-model:
 ci-checks:
 	bash checks/test_flow_gate.sh
 	python3 checks/test_floorplan.py
+	$(MAKE) reset-x
 
-# lock, design and bench at both levels
+# lock, design, bench, coverage and mutants at both levels
+CI_FUNCTION := lock,design,bench,coverage,mutants
 ci-function:
-	$(SIGNOFF) run signoff/drx_tile.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_tile_function
-	$(SIGNOFF) run signoff/drx_top.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_top_function
+	$(SIGNOFF) run signoff/drx_tile.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/ci_tile_function
+	$(SIGNOFF) run signoff/drx_top.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/ci_top_function
 
-# both levels at full size, as far as the flow goes
+# both levels at full size through detailed routing, the tile's views first
+.PHONY: tile-ci top-ci
+tile-ci: finish-tile views-tile
+top-ci: finish-top
 ci-flow:
-	$(MAKE) tile-ci top-ci
+	$(MAKE) tile-ci
+	$(MAKE) top-ci
 
 # negative slack, router violations and unrouted nets must be pending
 ci-gate: ci-flow

@@ -54,7 +54,11 @@ def main():
     level, folder = sys.argv[1], Path(sys.argv[2])
     pending = read_pending(Path(sys.argv[3] if len(sys.argv) == 4 else "signoff/pending"))
     reports = folder / "reports"
-    stage = next((s for s in STAGES if (reports / f"{s}_figures.txt").exists()), None)
+    # take the stage that wrote its figures last, since a repair stage writes
+    # them only when it changes the layout
+    found = [s for s in STAGES if (reports / f"{s}_figures.txt").exists()]
+    found.sort(key=lambda s: (reports / f"{s}_figures.txt").stat().st_mtime, reverse=True)
+    stage = found[0] if found else None
     if stage is None:
         print(f"FAIL {level}: no stage figures in {reports}")
         print("0 passed, 1 failed")
