@@ -14,8 +14,8 @@ module reset_x_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         arst_n = 1'b0;
-  logic [511:0] adc_data = '0;
-  logic [31:0]  adc_frame = '0;
+  logic [256*drx_tile_pkg::LANES-1:0] adc_data = '0;
+  logic [16*drx_tile_pkg::LANES-1:0]  adc_frame = '0;
   logic         seq_strobe = 1'b0;
   logic         seq_gate = 1'b0;
   logic [6:0]   seq_tag = '0;
@@ -85,7 +85,7 @@ module reset_x_tb;
 
   initial begin
     $display("reset_x: both resets asserted for %0d clk and %0d aclk cycles", CORE_RESET_CYCLES, AXI_RESET_CYCLES);
-    adc_data = {16{32'h1357_9bdf}};
+    adc_data = {(8*drx_tile_pkg::LANES){32'h1357_9bdf}};
 
     // release arst_n after its minimum length of aclk edges
     fork
