@@ -170,3 +170,4 @@ include tools/checks.mk
 include tools/equiv.mk
 include ci.mk
 include tools/integration.mk
+include flow/handoff.mk

@@ -47,7 +47,7 @@ their ``+test=`` argument.
        and every port register stays on the balanced tree within 30 ps of the
        mean. The integration notes publish the insertion delay.
      - sign-off timing and clocks checks at both levels; port-register skew
-       script
+       check (``make port-skew``)
    * - A divider held by the core reset stops ``aclk_out``, and the AXI4-Lite
        reset synchronizer then sees no edges; a write accepted before a core
        reset never gets its response.
@@ -55,7 +55,7 @@ their ``+test=`` argument.
      - The divider has no reset. In core reset the slave accepts nothing and
        answers an accepted transfer with SLVERR.
      - bench ``core_reset``, ``axi_reset`` and ``reset_min``; four-state reset
-       simulation
+       run (``make reset-x``)
    * - ``out_ready`` falls between buffers 3 and 4 of an instant, so coils 64
        to 127 lose a sample that coils 0 to 63 keep.
      - medium
@@ -96,7 +96,7 @@ their ``+test=`` argument.
      - medium
      - A reset register tree inside each tile; datapath registers that flush
        have no reset.
-     - load and clone report; bench ``reset_min``
+     - load and clone report (``make loads``); bench ``reset_min``
    * - ``seq_gate`` has no fixed phase to ``adc_frame``, so a ratio change
        applied on arrival in slot 2 starts coils 2 and 3 a frame ahead of coils
        0 and 1, and an instant near a new CIC output can freeze the wrong
@@ -119,8 +119,8 @@ their ``+test=`` argument.
      - medium
      - The divider's toggle register has no reset; either start phase is
        valid and the core takes the crossing phase from it.
-     - four-state reset simulation (``aclk_out`` toggles during reset); bench
-       ``reset_min``
+     - four-state reset run (``make reset-x``), in which ``aclk_out``
+       toggles during reset; bench ``reset_min``
    * - The AXI4-Lite budgets of 667 ps each way use the whole period, and a
        master clocked from ``aclk_out`` through its own tree launches late by
        that tree's delay.
@@ -128,4 +128,4 @@ their ``+test=`` argument.
      - ``aclk_out`` is taken directly behind the divider, ahead of the
        ``aclk`` tree, so it leads the mean port-register arrival. The lead is
        measured at both corners and published for the master's tree.
-     - port-register skew script at both corners (not built yet)
+     - port-register skew check (``make port-skew``) at SS and FF

@@ -25,9 +25,17 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# scan ports, shifted at 100 MHz and held in functional operation
+# Scan ports carry no data in functional operation, and keep the converter
+# ports' budget there.
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.267]
+output_ns = [0.0, 0.267]
+
+# In shift mode every port is timed at 40% of the 10 ns period.
+[[timing.port]]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]

@@ -30,6 +30,12 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
   exit
 }
 
+# keep the routed files, since a repair that ends worse is not kept
+lassign [list $setup $hold $limits] setup_before hold_before limits_before
+foreach extension {odb def v spef} {
+  file copy -force $build/final.$extension $build/final_routed.$extension
+}
+
 # note where every cell stands, to find what the repair moves or changes
 remove_fillers
 set block [ord::get_db_block]
@@ -101,6 +107,19 @@ read_spef -corner ff $build/final.spef
 lassign [timing_state] setup hold limits
 set after [format "setup %.1f ps at SS, hold %.1f ps at FF, %d broken limits" $setup $hold $limits]
 puts "after the ECO: $after"
+
+# Go back to the routed files where the repair left the worse of setup and
+# hold no better, or broke a limit, because new wires can cost more than the
+# repair gained.
+if {min($setup, $hold) <= min($setup_before, $hold_before) || $limits > $limits_before} {
+  foreach extension {odb def v spef} {
+    file copy -force $build/final_routed.$extension $build/final.$extension
+  }
+  file delete -force $build/reports/11_eco_figures.txt
+  write_report 11_eco.txt [list "repair not kept" "before: $before" "after: $after"]
+  puts "repair not kept"
+  exit
+}
 report_to 11_eco_timing.txt {report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout}}
 report_to 11_eco_timing.txt {report_checks -path_delay min -scenes ff -group_path_count 10}
 write_report 11_eco.txt [list "repaired [dict size $touched] nets" "before: $before" "after: $after"]

@@ -1,0 +1,214 @@
+# Hand-off views and the sign-off run
+
+.PHONY: handoff handoff-tile handoff-top handoff-tile-views views-block signoff signoff-summary
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+
+# ---------------------------------------------------------------------------
+# views of the block
+
+# The block's views are written like the tile's, each corner in a session of
+# its own from the constraints without driving cells. The tiles enter them
+# through the views that the top was laid out with.
+BLOCK_VIEWS := $(TOP)/views
+BLOCK_VIEW_SDC := $(BLOCK_VIEWS)/drx_top_views.sdc
+BLOCK_LEF := $(BLOCK_VIEWS)/drx_top.lef
+BLOCK_LIBS := $(BLOCK_VIEWS)/drx_top_ss.lib $(BLOCK_VIEWS)/drx_top_tt.lib $(BLOCK_VIEWS)/drx_top_ff.lib
+BLOCK_VIEW_INPUTS := $(TOP)/11_eco.done $(BLOCK_VIEW_SDC) flow/top/views.tcl flow/common/stage.tcl $(SRAM_LIB)
+$(BLOCK_LEF) $(BLOCK_LIBS): THREADS = $(HANDOFF_THREADS)
+
+$(BLOCK_VIEW_SDC): $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+
+# $(call block_view,CORNER,LIB,LEF,TILE LIB)
+define block_view
+	@mkdir -p $(BLOCK_VIEWS)/logs
+	@echo "block view at $(1), log in $(BLOCK_VIEWS)/logs/drx_top_view_$(1).log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP) FLOW_SDC=$(BLOCK_VIEW_SDC) FLOW_VT='$(TOP_VT)' THREADS=$(THREADS) \
+	VIEW_CORNER=$(1) VIEW_MACRO_LIBS='$(4) $(SRAM_LIB)' VIEW_LIB=$(2) VIEW_LEF=$(3) \
+	$(PNR_RUN) flow/top/views.tcl > $(BLOCK_VIEWS)/logs/drx_top_view_$(1).log 2>&1 \
+	|| { tail -20 $(BLOCK_VIEWS)/logs/drx_top_view_$(1).log; exit 1; }
+endef
+
+$(BLOCK_VIEWS)/drx_top_ss.lib $(BLOCK_LEF) &: $(BLOCK_VIEW_INPUTS) $(TILE_LIB_SS)
+	$(call block_view,SS,$(BLOCK_VIEWS)/drx_top_ss.lib,$(BLOCK_LEF),$(TILE_LIB_SS))
+
+$(BLOCK_VIEWS)/drx_top_tt.lib: $(BLOCK_VIEW_INPUTS) $(TILE_LIB_TT)
+	$(call block_view,TT,$@,,$(TILE_LIB_TT))
+
+$(BLOCK_VIEWS)/drx_top_ff.lib: $(BLOCK_VIEW_INPUTS) $(TILE_LIB_FF)
+	$(call block_view,FF,$@,,$(TILE_LIB_FF))
+
+views-block: $(BLOCK_LEF) $(BLOCK_LIBS)
+
+# ---------------------------------------------------------------------------
+# hand-off folder
+
+# Copy one file into a level's folder. The flow extracts once, since the kit
+# has one set of rules, so the SS and FF parasitics are the same extraction.
+# $(call handoff_file,LEVEL,NAME,SOURCE,PREREQUISITE)
+define handoff_file
+$(HANDOFF)/$(1)/$(2): $(4)
+	@mkdir -p $$(dir $$@)
+	cp $(3) $$@
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/$(2)
+endef
+
+# $(call handoff_level,LEVEL,BUILD FOLDER,VIEWS FOLDER)
+define handoff_level
+$(call handoff_file,$(1),$(1).gds,$(2)/final.gds,$(2)/final.gds)
+$(call handoff_file,$(1),$(1).lef,$(3)/$(1).lef,$(3)/$(1).lef)
+$(foreach corner,ss tt ff,$(call handoff_file,$(1),$(1)_$(corner).lib,$(3)/$(1)_$(corner).lib,$(3)/$(1)_$(corner).lib)
+)
+$(call handoff_file,$(1),$(1).v,$(2)/final.v,$(2)/11_eco.done)
+$(foreach corner,ss ff,$(call handoff_file,$(1),$(1)_$(corner).spef,$(2)/final.spef,$(2)/11_eco.done)
+)
+$(foreach mode,func shift,$(call handoff_file,$(1),$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc)
+)
+endef
+
+$(eval $(call handoff_level,drx_tile,$(TILE),$(TILE_VIEWS)))
+$(eval $(call handoff_level,drx_top,$(TOP),$(BLOCK_VIEWS)))
+
+# $(call handoff_sums,LEVEL)
+define handoff_sums
+	@cd $(HANDOFF)/$(1) && sha256sum $(notdir $(HANDOFF_FILES_$(1))) > SHA256SUMS
+	@echo "hand-off of $(1) in $(HANDOFF)/$(1):"
+	@cd $(HANDOFF)/$(1) && ls -l $(notdir $(HANDOFF_FILES_$(1))) | awk '{ printf "  %-20s %12d bytes\n", $$9, $$5 }'
+endef
+
+handoff-tile: $(HANDOFF_FILES_drx_tile)
+	$(call handoff_sums,drx_tile)
+
+# The block's views must rest on the tile's own views. A top laid out before
+# the tile had them took provisional views from the placed tile.
+handoff-tile-views:
+	@if [ "$(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)" != \
+	  "$(TILE_VIEWS)/drx_tile_ss.lib $(TILE_VIEWS)/drx_tile_tt.lib $(TILE_VIEWS)/drx_tile_ff.lib" ]; then \
+	  echo "FAIL  the top reads provisional tile views ($(TILE_LIB_SS)): make handoff-tile, then the top"; exit 1; fi
+
+handoff-top: handoff-tile-views $(HANDOFF_FILES_drx_top)
+	$(call handoff_sums,drx_top)
+
+# The tile comes first in a make of its own, so that the top's rules are
+# read once the tile's views exist.
+handoff:
+	$(MAKE) handoff-tile
+	$(MAKE) handoff-top
+
+# ---------------------------------------------------------------------------
+# sign-off of every level from a clean build
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CLEAN ?= 1
+SIGNOFF_RESULTS ?= $(BUILD)/signoff/summary
+
+# true while make only prints its commands (make -n)
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# Run one item of the sign-off into its log, and write its result, time and
+# note as one line. An item is not run where an item that it needs has run
+# and not passed, and counts as failed. A sign-off run that exits 0 with
+# SIGNOFF OPEN or PARTIAL keeps that verdict as its result.
+# $(call signoff_run,NAME,NEEDS,COMMAND)
+define signoff_run
+	results=$(SIGNOFF_RESULTS); mkdir -p $$results; missing=; \
+	for item in $(2); do \
+	  if [ -f $$results/$$item.result ] && [ "$$(cut -f1 $$results/$$item.result)" != PASS ]; then missing="$$missing $$item"; fi; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  printf 'SKIP\t0\tnot run, needs%s\n' "$$missing" > $$results/$(1).result; \
+	  echo "$(1): not run, needs$$missing"; exit 0; \
+	fi; \
+	echo "$(1): running, log in $$results/$(1).log"; \
+	start=$$(date +%s); \
+	( $(3) ) > $$results/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$results/$(1).log | tail -1 | cut -c1-110); \
+	if [ $$status -ne 0 ]; then result=FAIL; \
+	elif [ -n "$$verdict" ]; then result=$$(echo "$$verdict" | cut -d' ' -f2); \
+	else result=PASS; fi; \
+	note=$$verdict; \
+	if [ -z "$$note" ] && [ $$result != PASS ]; then \
+	  note=$$(grep -m1 -E '^FAIL|rror' $$results/$(1).log | cut -c1-110); \
+	  [ -n "$$note" ] || note=$$(grep -v '^[[:space:]]*$$' $$results/$(1).log | tail -1 | cut -c1-110); \
+	  [ -n "$$note" ] || note="exit status $$status"; \
+	fi; \
+	printf '%s\t%s\t%s\n' $$result $$seconds "$$note" > $$results/$(1).result; \
+	echo "$(1): $$result in $$seconds s"
+endef
+
+# Every item in the order of the run, with the items that it needs and its
+# command. The integration checks read the sources that the item before them
+# wrote, so make takes those as they stand (-o) and does not write them anew
+# for each check.
+SIGNOFF_ORDER :=
+
+# $(call signoff_item,NAME,NEEDS,COMMAND)
+define signoff_item
+SIGNOFF_ORDER += $(1)
+.PHONY: signoff-item-$(1)
+signoff-item-$(1):
+	@$$(if $$(dry_run),$(3),$$(call signoff_run,$(1),$(2),$(3)))
+endef
+
+$(eval $(call signoff_item,drx_tile,,$$(MAKE) finish-tile gds-tile views-tile))
+$(eval $(call signoff_item,drx_top,drx_tile,$$(MAKE) finish-top gds-top))
+$(eval $(call signoff_item,handoff,drx_top,$$(MAKE) handoff))
+$(eval $(call signoff_item,signoff-drx_tile,drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_tile))
+$(eval $(call signoff_item,signoff-drx_top,drx_top,$$(SIGNOFF) run signoff/drx_top.toml -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_top))
+$(eval $(call signoff_item,check-floorplan,drx_top,$$(MAKE) check-floorplan))
+$(eval $(call signoff_item,reset-x,,$$(MAKE) reset-x))
+$(eval $(call signoff_item,scan-shift,drx_top,$$(MAKE) scan-shift))
+$(eval $(call signoff_item,integration-sources,drx_top,$$(MAKE) integration-sources))
+$(eval $(call signoff_item,flat-timing,integration-sources,$$(MAKE) -o integration-sources flat-timing))
+$(eval $(call signoff_item,loads,integration-sources,$$(MAKE) -o integration-sources loads))
+$(eval $(call signoff_item,port-skew,integration-sources,$$(MAKE) -o integration-sources port-skew))
+$(eval $(call signoff_item,slvt,integration-sources,$$(MAKE) -o integration-sources slvt))
+$(eval $(call signoff_item,integration-bad,integration-sources,$$(MAKE) -o integration-sources integration-bad))
+$(eval $(call signoff_item,equiv-tile,drx_tile,$$(MAKE) equiv-tile))
+$(eval $(call signoff_item,equiv-top,drx_top,$$(MAKE) equiv-top))
+
+# Start from no build of either level, unless SIGNOFF_CLEAN=0 lets the
+# stages whose inputs are unchanged stand. Every item runs, one at a time,
+# and the summary fails where any item did not pass.
+define newline
+
+
+endef
+
+signoff:
+	@echo "sign-off of drx_tile and drx_top, results in $(SIGNOFF_RESULTS)"
+	rm -rf $(SIGNOFF_RESULTS)
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(TILE) $(TOP) $(HANDOFF) $(CHECKS) $(INTEGRATION) $(EQUIV))
+	@mkdir -p $(SIGNOFF_RESULTS)
+	@{ git rev-parse --short HEAD 2>/dev/null || echo unknown; } > $(SIGNOFF_RESULTS)/commit
+	@if [ -n "$$(git --no-optional-locks status --porcelain --untracked-files=no 2>/dev/null)" ]; then echo "with local changes" >> $(SIGNOFF_RESULTS)/commit; fi
+	$(foreach item,$(SIGNOFF_ORDER),-@$(MAKE) --no-print-directory signoff-item-$(item)$(newline))
+	@$(MAKE) --no-print-directory signoff-summary
+
+# print the results of the last sign-off run as a table
+signoff-summary:
+	@results=$(SIGNOFF_RESULTS); passed=0; failed=0; \
+	{ \
+	  echo "sign-off of commit $$(head -1 $$results/commit 2>/dev/null || echo unknown) $$(sed -n 2p $$results/commit 2>/dev/null)"; \
+	  printf '%-20s %-8s %8s  %s\n' item result minutes note; \
+	  for item in $(SIGNOFF_ORDER); do \
+	    if [ -f $$results/$$item.result ]; then \
+	      result=$$(cut -f1 $$results/$$item.result); \
+	      minutes=$$(cut -f2 $$results/$$item.result | awk '{ printf "%.1f", $$1 / 60 }'); \
+	      note=$$(cut -f3- $$results/$$item.result); \
+	    else \
+	      result="NOT RUN"; minutes=-; note="no result in $$results"; \
+	    fi; \
+	    printf '%-20s %-8s %8s  %s\n' $$item "$$result" $$minutes "$$note"; \
+	  done; \
+	} | tee $$results/summary.txt; \
+	for item in $(SIGNOFF_ORDER); do \
+	  if [ "$$(cut -f1 $$results/$$item.result 2>/dev/null)" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "sign-off: $$passed passed, $$failed failed" | tee -a $$results/summary.txt; \
+	[ $$failed -eq 0 ]
