@@ -14,6 +14,10 @@ signed off at SS, 0.63 V, 100 C. The AXI4-Lite port runs on ``aclk``, which
 is ``clk`` divided by two inside the block. Ports and registers are listed in
 the interface specification (Interface specification, all sections).
 
+The RTL is frozen at commit ``4a41f9d``. The die is 1107.810 by 184.680 um
+and its core 1105.218 by 182.520 um; a tile is 61.938 by 124.200 um with a
+core of 59.778 by 122.040 um.
+
 Levels
 ------
 

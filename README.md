@@ -9,7 +9,7 @@ tagged words on one valid/ready stream. The block is built for ASAP7 at
 `drx_top`, with ten SRAMs on a spine along the north edge. With one lane a
 tile it serves 64 coils.
 
-![Placed drx_top](doc/images/drx_top.png)
+![Routed drx_top](doc/images/drx_top.png)
 
 The design is **not signed off**. See Status below.
 
@@ -17,35 +17,48 @@ The design is **not signed off**. See Status below.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 20/8 ps uncertainty | 666.67 ps | tile routed: +31.2 ps setup, +8.3 ps hold (sign-off slack check); top placed: +47.1 ps, ideal clocks | `tile-handoff`, `top-placed` |
-| cells a tile | planned 18,000 | 26,564 at synthesis with one lane (two lanes: 51,681) | `first-synthesis`, `lanes-one-placement` |
+| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +31.2 ps, top +16.1 ps (sign-off slack check); clean rebuild of the top -5.3 ps in the flow's own timing, pending | `first-signoff`, `ci-trial-top` |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.3 ps, top +4.8 ps (sign-off) | `first-signoff` |
+| flat timing across the hierarchy | >= 0 | +4.0 ps setup at SS, +2.0 ps hold at FF | `make flat-timing` on `top-routed` |
+| cells a tile | planned 18,000 | 25,787 at synthesis with one lane (two lanes: 51,681) | `first-synthesis`, `tile-one-lane` |
 | tile utilization | 68% | 68.0% at the floorplan, 72.4% routed | floorplan check, `tile-handoff` |
-| channels between tiles | at most 10 um | 5.6 um | floorplan check |
-| scan chains | at most 500 flops | tile 32 chains of 222 to 311; top 24 of 361 to 368 | `tile-handoff`, `top-placed` |
+| channels between tiles | at most 10 um | 7.6 um | floorplan check |
+| scan chains | at most 500 flops | tile 32 of 222 to 311, top 24 of 361 to 368 | `tile-handoff`, `top-placed` |
 | event latency | at most 7 cycles | 7 | bench `strobe_slots` |
 | sample latency | at most 23 cycles | 22 | bench `gate_ratio` |
 | input rate a coil | 375 MS/s | 375.0 | bench `workload` |
 | output rate a coil | 5 MS/s | 5.0 | bench `workload` |
 | lost words at the shortest dwell | 0 | 0 | bench `workload` |
-| broadcast loads | at most 32 | not yet measured on a placed netlist | - |
-| SLVT share | at most 28% | 0% (LVT only) | `tile-handoff` |
-| IR drop | 1% tile, 2% top | not yet run | - |
+| port-register skew | within 30 ps of the mean | at most 17.0 ps | `make port-skew` on `top-routed` |
+| broadcast loads | at most 32 | at most 32 after the clone step | `make loads` |
+| SLVT share | at most 28% | 0% (LVT only) | `make slvt` |
+| IR drop | 1% tile, 2% top | passed at both levels | `first-signoff` |
+| DRC, LVS | no error beyond a stock block's | passed at both levels | `first-signoff` |
 
-Figures come from commit `dbddff7` and the runs named in `runs/runs.csv`.
+Figures come from commit `de59eeb` and the runs named in `runs/runs.csv`;
+timing that touches the SRAMs rests on their typical-only view and is an
+estimate.
 
 ## Status
 
-Closed:
-- specification, interface specification, design review table, reference
-  model, full RTL of both levels, self-checking testbench (11 runs, all pass)
-- tile flow from synthesis to GDS and hand-off views; the top flow through
-  placement
+The RTL is frozen at commit `4a41f9d`. Later RTL changes need a reason from
+a report, a review or a failing test.
 
-Open:
-- the top's clock tree, routing and GDS
-- a whole sign-off run of each level, flat timing across the hierarchy, the
-  clone report and the port-register skew script
-- mutants and coverage in CI
+Closed:
+- specification, interface specification, integration notes, design review
+  table, reference model, full RTL of both levels, self-checking testbench
+  (11 runs) with coverage and mutants passing at both levels
+- both levels from synthesis to GDS and hand-off views, with a first whole
+  sign-off run of each (see `runs/2026-12-23-first-signoff.rst`)
+- the project's own checks: floorplan and scan targets, four-state reset,
+  scan shift, flat timing, loads and clones, port-register skew, SLVT share,
+  equivalence
+
+Open (each in `signoff/pending`):
+- the clean rebuild of the top misses setup by 5.3 ps on the coefficient
+  broadcast across the spine
+- no whole run with `--record` on the final layouts yet, so `record` and the
+  top's `levels` are open, and the design is not signed off
 
 ## Using the repository
 
