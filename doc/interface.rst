@@ -345,9 +345,9 @@ AXI4-Lite transfers
 The slave has one write and one read outstanding. It takes a write's address
 and data in either order or together, and raises ``axi_bvalid`` once the core
 has done the write. It takes the next write address only after the response
-handshake. Reads work alike, with ``axi_rvalid``. At the port a register write takes 16
-to 18 ``clk`` cycles from its handshake to ``axi_bvalid``, and a read of an
-NCO word 20. The core serves requests strictly in arrival order, so a shadow
+handshake. Reads work alike, with ``axi_rvalid``. At the port a register write or read takes 8
+``clk`` cycles from its handshake to ``axi_bvalid`` or ``axi_rvalid``, and a
+read of an NCO word 16. The core serves requests strictly in arrival order, so a shadow
 write that is held for a strobe delays a later read too.
 
 Each reset reaches its domain through a two-stage synchronizer, so it takes

@@ -177,10 +177,22 @@ module drx_tb;
   bit [3:0] write_strb = 0;
   longint write_handshake = -1;
   bit read_taken = 0;
+  bit read_response_seen = 0;
   bit [15:0] read_addr = 0;
   longint read_handshake = -1;
   bit dropped_write = 0;
   bit [31:0] dropped_data = 0;
+
+  // response latencies of transfers that met no other transfer, strobe or
+  // reset: writes, register reads and NCO reads
+  bit write_overlap = 0;
+  bit read_overlap = 0;
+  longint last_bvalid_cycle = -1;
+  longint last_rvalid_cycle = -1;
+  int latency_low [3] = '{0, 0, 0};
+  int latency_high [3] = '{-1, -1, -1};
+  localparam int LATENCY_SPREAD [3] = '{2, 2, 0};
+  localparam string LATENCY_NAME [3] = '{"write", "register read", "NCO read"};
 
   // register model
   bit [31:0] reg_freq [MAX_COILS];
@@ -217,6 +229,7 @@ module drx_tb;
   bit [31:0] noise_state [MAX_COILS];
   bit square [MAX_COILS];
   bit [31:0] random_state = 32'h1234_5678;
+  bit [31:0] payload_state = 32'h3C6E_F372;
   int ready_low_percent = 0;
   bit ready_hold_low = 0;
   bit [31:0] ready_state = 32'h0BAD_F00D;
@@ -231,6 +244,14 @@ module drx_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return random_state;
+  endfunction
+
+  // address and data lines while their valid is low
+  function automatic bit [31:0] next_payload();
+    payload_state ^= payload_state << 13;
+    payload_state ^= payload_state >> 17;
+    payload_state ^= payload_state << 5;
+    return payload_state;
   endfunction
 
   function automatic bit [31:0] hash(bit [31:0] value);
@@ -599,6 +620,7 @@ module drx_tb;
 
   task automatic axi_monitor();
     bit in_core_reset;
+    bit write_open;
     hs_aw = 0;
     hs_w = 0;
     hs_b = 0;
@@ -625,6 +647,7 @@ module drx_tb;
     if (in_core_reset && (hs_aw || hs_w || hs_ar))
       fail("the AXI4-Lite slave accepts a transfer while the core is in reset");
 
+    write_open = write_aw_taken || write_w_taken;
     if (hs_aw) begin
       if (write_aw_taken)
         fail("a write address is taken before the previous write's response handshake");
@@ -651,17 +674,49 @@ module drx_tb;
       if (read_taken)
         fail("a read address is taken before the previous read's response handshake");
       read_taken = 1;
+      read_response_seen = 0;
       read_addr = axi_araddr;
       read_handshake = cycle;
     end
     if (hs_r)
       read_taken = 0;
+
+    // transfers that meet in the core
+    if ((hs_aw || hs_w) && !write_open)
+      write_overlap = 0;
+    if (hs_ar)
+      read_overlap = 0;
+    if ((write_aw_taken || write_w_taken) && !write_response_seen && read_taken && !read_response_seen) begin
+      write_overlap = 1;
+      read_overlap = 1;
+    end
   endtask
 
   // a valid access may get SLVERR only from a core reset that meets it
   function automatic bit reset_meets(longint handshake);
     return core_reset_cycle >= handshake - 6 && core_reset_cycle <= cycle;
   endfunction
+
+  // The interface specification gives each kind of transfer a fixed
+  // latency from its handshake to the response, within the spread of the
+  // aclk phase, so one that meets nothing else must take as long as the rest.
+  task automatic check_latency(input int kind, input bit [15:0] address, input longint handshake);
+    int latency;
+    latency = int'(cycle - handshake);
+    if (!rst_n || !arst_n || core_reset_cycle >= handshake - 8 || axi_reset_cycle >= handshake - 8)
+      return;
+    if (latency_high[kind] < 0) begin
+      latency_low[kind] = latency;
+      latency_high[kind] = latency;
+    end
+    if (latency < latency_low[kind])
+      latency_low[kind] = latency;
+    if (latency > latency_high[kind])
+      latency_high[kind] = latency;
+    if (latency_high[kind] - latency_low[kind] > LATENCY_SPREAD[kind])
+      fail($sformatf("%s of %h answered %0d cycles after its handshake, others took %0d to %0d",
+                     LATENCY_NAME[kind], address, latency, latency_low[kind], latency_high[kind]));
+  endtask
 
   bit bvalid_was = 0;
   bit [1:0] bresp_was = 0;
@@ -676,6 +731,8 @@ module drx_tb;
 
   task automatic sample_outputs();
     bit [1:0] expected;
+    int index;
+    register_kind kind;
     if (cycle >= trace_from && cycle <= trace_to)
       $display("trace %0d aclk %0b rst %0b%0b aw %0b%0b w %0b%0b b %0b%0b%0h ar %0b%0b r %0b%0b%0h %h out %0b%0b %h",
                cycle, aclk_edge, rst_n, arst_n, axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid,
@@ -720,6 +777,11 @@ module drx_tb;
         fail($sformatf("write to %h answered %b, expected OKAY", write_addr, axi_bresp));
       if (axi_bresp == OKAY)
         apply_write(write_addr, write_data, write_handshake, cycle);
+      last_bvalid_cycle = cycle;
+      kind = decode(write_addr, index);
+      if (axi_bresp == OKAY && !write_overlap &&
+          !(kind inside {REG_FREQ, REG_PHASE} && last_strobe_cycle >= write_handshake - 24))
+        check_latency(0, write_addr, write_handshake);
     end
     if (bvalid_was && !(aclk_edge && hs_b) && arst_n && (!axi_bvalid || axi_bresp != bresp_was))
       fail("bvalid or bresp changed before the response handshake");
@@ -737,6 +799,12 @@ module drx_tb;
         fail($sformatf("read of %h answered %b, expected OKAY", read_addr, axi_rresp));
       if (axi_rresp != OKAY && axi_rdata != 0)
         fail($sformatf("read of %h answered SLVERR with data %h", read_addr, axi_rdata));
+      read_response_seen = 1;
+      last_rvalid_cycle = cycle;
+      kind = decode(read_addr, index);
+      if (axi_rresp == OKAY && !read_overlap)
+        check_latency(kind inside {REG_FREQ, REG_PHASE, REG_FREQ_ACTIVE, REG_PHASE_ACTIVE} ? 2 : 1, read_addr,
+                      read_handshake);
     end
     if (rvalid_was && !(aclk_edge && hs_r) && arst_n &&
         (!axi_rvalid || axi_rresp != rresp_was || axi_rdata != rdata_was))
@@ -922,10 +990,13 @@ module drx_tb;
       end
       if (axi_awvalid && hs_aw) begin
         axi_awvalid = 0;
+        axi_awaddr = 16'(next_payload());
         address_left = 0;
       end
       if (axi_wvalid && hs_w) begin
         axi_wvalid = 0;
+        axi_wdata = next_payload();
+        axi_wstrb = 4'(next_payload());
         data_left = 0;
       end
       if (order == 1 && !address_left && data_left && !axi_wvalid) begin
@@ -984,8 +1055,10 @@ module drx_tb;
         dropped = 1;
         return;
       end
-      if (hs_ar)
+      if (hs_ar) begin
         axi_arvalid = 0;
+        axi_araddr = 16'(next_payload());
+      end
       waited++;
       if (waited > 3000)
         fail($sformatf("read of %h is not accepted", address));
@@ -1264,6 +1337,9 @@ module drx_tb;
       fail("no instant was issued");
     note($sformatf("%0d instants issued, %0d lost, %0d words checked; saturations: Horner %0d, output %0d",
                    model.issued, model.skipped, model.received, count_horner_sat, count_output_sat));
+    for (int kind = 0; kind < 3; kind++)
+      if (latency_high[kind] >= 0)
+        note($sformatf("%s latency %0d to %0d cycles", LATENCY_NAME[kind], latency_low[kind], latency_high[kind]));
     finished = 1;
     $display("BENCH PASS");
     $finish;
@@ -1465,12 +1541,14 @@ module drx_tb;
   // R = 64 and an odd rate with steps whose fractions use many branches.
   // The first readout ends with the gate low in the check cycle of its
   // fourth instant, which is not issued; the second ends one cycle after the
-  // check of its sixth, which is issued.
+  // check of its sixth, which is issued. A third readout at R = 40 has
+  // instants as close as the programming rules allow.
   task automatic test_rates();
     localparam bit [31:0] STEP_64 = 32'h0025_8000 + 32'h0001_3579;
     localparam bit [31:0] STEP_11 = 32'h00E9_999A;
+    localparam bit [31:0] STEP_40 = 32'h003C_0000;
     int gate;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     start_run();
     ready_low_percent = 30;
     program_coils(0, COILS, 4);
@@ -1493,6 +1571,31 @@ module drx_tb;
     wait_cycles(400);
     if (lead_model().issued != 9)
       fail($sformatf("bench: %0d instants issued, the gate checks give 9", lead_model().issued));
+
+    // The shortest spacing of instants, 160 cycles at R = 40, on a readout
+    // whose gate edge comes in the cycle of a strobe with new NCO words. A
+    // gate pulse of one cycle ahead of it applies the swap, rate and step
+    // and issues nothing.
+    program_coils(0, COILS, 17);
+    set_tones(6000, 20000, 1000, 32'h0080_0000);
+    load_branches(17, branch_mask(STEP_40, 10));
+    configure(40, STEP_40, 1);
+    wait_slot(0);
+    seq_gate = 1;
+    seq_tag = 7'h33;
+    @(tick);
+    seq_gate = 0;
+    seq_tag = 7'h4C;
+    wait_cycles(40);
+    wait_slot(2);
+    seq_gate = 1;
+    seq_strobe = 1;
+    seq_tag = 7'h34;
+    @(tick);
+    seq_strobe = 0;
+    seq_tag = 7'h4B;
+    wait_issued(19);
+    lower_gate();
     finish_run();
   endtask
 
@@ -1591,7 +1694,8 @@ module drx_tb;
 
   // Where requests meet on the AXI4-Lite port and in the coefficient banks:
   // the map and its SLVERR rules, address and data in either order, read
-  // after write, a strobe meeting shadow writes, COEF_HI without COEF_LO,
+  // after write, a strobe meeting shadow writes, a read behind a held
+  // shadow write, COEF_HI without COEF_LO,
   // coefficient writes in the cycle of a bank swap and counters read while
   // they change
   task automatic test_axi_cases();
@@ -1714,6 +1818,34 @@ module drx_tb;
     read_check(nco_address(5, 2));
     read_check(nco_address(5, 3));
 
+    // A shadow write taken just after a strobe waits in the core for the
+    // strobe's copy, and a read behind it waits too. The master changes the
+    // read address after its handshake, so the read must keep the address
+    // it was given, and its answer comes after the write's.
+    fork
+      pulse_strobe(0);
+      begin
+        while (last_strobe_cycle != cycle)
+          @(tick);
+        write_reg(nco_address(6, 0), 32'h6006_6006);
+      end
+      begin
+        while (!(write_aw_taken && write_w_taken && write_handshake == cycle && write_addr == nco_address(6, 0)))
+          @(tick);
+        axi_read(ADDR_ID, data, response, dropped);
+        if (dropped || response != OKAY || data != ID_VALUE)
+          fail($sformatf("a read behind a held shadow write is answered %b with %h", response, data));
+        if (last_rvalid_cycle < last_bvalid_cycle)
+          fail("a read behind a held shadow write is answered before the write");
+      end
+    join
+    note($sformatf("shadow write held %0d cycles after its handshake, the read behind it answered %0d cycles later",
+                   last_bvalid_cycle - write_handshake, last_rvalid_cycle - last_bvalid_cycle));
+    pulse_strobe(2);
+    wait_cycles(40);
+    read_check(nco_address(6, 0));
+    read_check(nco_address(6, 2));
+
     // coefficient writes around bank swaps, each COEF_HI reusing the
     // holding register of one COEF_LO; each hypothesis Z sends a write to
     // the standby bank after the swap when its handshake is at t_g + Z or
@@ -1766,12 +1898,17 @@ module drx_tb;
   endtask
 
   // Core reset alone in mid-traffic: a write taken in the cycle the reset
-  // asserts, a read waiting through it and a write in the first cycle after
+  // asserts, a read waiting through it and a write in the first cycle after,
+  // then resets in the middle of an instant
   // Review: clock divider stops or races in a single-domain reset
   task automatic test_core_reset();
     bit [1:0] response;
     bit dropped;
     int base;
+    int gate;
+    longint target;
+    int leads [2];
+    leads = '{4, 5};
     watchdog_cycles = 16000;
     start_run();
     ready_low_percent = 25;
@@ -1825,11 +1962,44 @@ module drx_tb;
     raise_gate(2, 7'h13);
     wait_issued(base + 3);
     lower_gate();
+
+    // Core resets in the middle of an instant, asserted a few cycles before
+    // the tiles offer a word. The word of coil c leaves the tiles 51 + 32c
+    // cycles after the instant's gate check: the instant is on the tile
+    // pins 5 cycles after the check and in the lane register 2 cycles
+    // later, and the word follows 44 + 32c cycles after that. The sample
+    // buffers enter the reset before the tiles, so a tile finds its port
+    // closed while its lanes still run. The leads put that on the words of
+    // coils 1 and 2.
+    for (int round = 0; round < 2; round++) begin
+      wait_drain();
+      configure(8, STEP_FAST, 0);
+      raise_gate(round, 7'(7'h18 + round));
+      gate = events.gate_count - 1;
+      target = check_cycle(gate, 0) + 51 + 32 * (round + 1) - leads[round];
+      while (cycle < target - 1)
+        @(tick);
+      rst_n = 0;
+      wait_cycles(4);
+      seq_gate = 0;
+      wait_cycles(28);
+      rst_n = 1;
+      wait_cycles(40);
+      read_check(ADDR_ISSUED);
+    end
+
+    // a readout at R = 50, where s(R) is 21, on branch 0 alone
+    configure(50, 32'h0040_0000, 0);
+    base = lead_model().issued;
+    raise_gate(3, 7'h1A);
+    wait_issued(base + 2);
+    lower_gate();
     finish_run();
   endtask
 
   // AXI reset alone in mid-traffic: transfers in flight are dropped, the
-  // datapath runs on, and the first access after the reset works
+  // datapath runs on, the first access after the reset works, and a request
+  // that the core still holds completes before the slave takes another
   // Review: clock divider stops or races in a single-domain reset
   task automatic test_axi_reset();
     bit [31:0] data;
@@ -1894,6 +2064,43 @@ module drx_tb;
     read_check(ADDR_RATE);
     read_check(nco_address(3, 0));
     read_check(nco_address(COILS - 1, 0));
+
+    // A shadow write that a chain of strobes holds in the core outlasts a
+    // minimum-length AXI reset. It is taken after the first strobe's decode
+    // cycle, so no strobe of the chain copies it, and it completes in the
+    // core. The slave takes the next write only once the core has finished
+    // the held one, which must not be lost to it.
+    old_value = reg_freq[9];
+    fork
+      for (int strobe = 0; strobe < 5; strobe++) begin
+        seq_strobe = 1;
+        @(tick);
+        seq_strobe = 0;
+        wait_cycles(7);
+      end
+      begin
+        wait_cycles(2);
+        axi_write(nco_address(9, 0), ~old_value, response, dropped);
+      end
+      begin
+        while (!(write_aw_taken && write_w_taken && write_handshake == cycle))
+          @(tick);
+        if (write_handshake < last_strobe_cycle + 3)
+          fail("bench: the held shadow write is taken too early");
+        arst_n = 0;
+        wait_cycles(16);
+        arst_n = 1;
+        write_reg(ADDR_RATE, 20);
+      end
+    join
+    if (!dropped)
+      fail("a held shadow write is answered across the AXI reset");
+    reg_freq[9] = ~old_value;
+    note($sformatf("first write after the AXI reset taken %0d cycles after the reset ended",
+                   write_handshake - axi_reset_cycle - 16));
+    read_check(ADDR_RATE);
+    read_check(nco_address(9, 0));
+
     base = lead_model().issued;
     wait_issued(base + 3);
     lower_gate();
@@ -2002,6 +2209,25 @@ module drx_tb;
       end
       note($sformatf("%s reset asserted in each of 12 cycles of a read", names[mode]));
     end
+
+    // a read presented in each of the cycles around the core reset's start
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        begin
+          wait_cycles(offset);
+          axi_read(ADDR_ID, data, response, dropped);
+        end
+        begin
+          rst_n = 0;
+          wait_cycles(32);
+          rst_n = 1;
+        end
+      join
+      if (dropped || (response == OKAY && data != ID_VALUE))
+        fail($sformatf("a read presented as the core reset asserts is answered %b with %h", response, data));
+      wait_cycles(40);
+    end
+    note("a read presented in each of 8 cycles at the start of a core reset");
     check_reset_values();
 
     // the datapath after minimum-length resets

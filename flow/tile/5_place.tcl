@@ -6,10 +6,6 @@ open_stage 4_scan
 # place again for timing, from scratch, with the chains stitched
 global_placement -timing_driven -density [placement_density]
 
-# clone the broadcast and reset registers that drive more than 32 loads, by where their loads stand
-source flow/common/clone.tcl
-clone_broadcast_registers
-
 # buffer the ports, then repair slew, load and setup on placed wires
 estimate_parasitics -placement
 buffer_ports

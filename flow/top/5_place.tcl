@@ -9,10 +9,6 @@ open_top_stage 4_scan
 global_placement -timing_driven -density 0.6
 release_anchors
 
-# clone the broadcast and reset registers that drive more than 32 loads, by where their loads stand
-source flow/common/clone.tcl
-clone_broadcast_registers
-
 # buffer the ports, then repair slew, load and setup on placed wires
 estimate_parasitics -placement
 buffer_ports
