@@ -30,12 +30,12 @@ The design is **not signed off**. See Status below.
 | output rate a coil | 5 MS/s | 5.0 | bench `workload` |
 | lost words at the shortest dwell | 0 | 0 | bench `workload` |
 | port-register skew | within 30 ps of the mean | at most 17.0 ps | `make port-skew` on `top-routed` |
-| broadcast loads | at most 32 | at most 32 after the clone step | `make loads` |
+| broadcast loads | at most 32 | up to 38 on 15 tile registers; the clone step that mends them is not yet in the flow, pending | `make loads` |
 | SLVT share | at most 28% | 0% (LVT only) | `make slvt` |
 | IR drop | 1% tile, 2% top | passed at both levels | `first-signoff` |
 | DRC, LVS | no error beyond a stock block's | passed at both levels | `first-signoff` |
 
-Figures come from commit `de59eeb` and the runs named in `runs/runs.csv`;
+Figures come from commit `7b22bc0` and the runs named in `runs/runs.csv`;
 timing that touches the SRAMs rests on their typical-only view and is an
 estimate.
 
@@ -57,6 +57,8 @@ Closed:
 Open (each in `signoff/pending`):
 - the clean rebuild of the top misses setup by 5.3 ps on the coefficient
   broadcast across the spine
+- the clone step is kept out of placement until equivalence proves a cloned
+  tile, so 15 tile registers still drive up to 38 loads
 - no whole run with `--record` on the final layouts yet, so `record` and the
   top's `levels` are open, and the design is not signed off
 
