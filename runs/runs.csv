@@ -44,3 +44,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-23,top-routed,drx_top,10_finish,+9.4,0,+4.9,0,0,6081.3,43470,8925,leaves trimmed by driver size; extracted at SS and FF; ECO found nothing; GDS with 16 tile GDS and empty SRAM cells
 2026-12-23,top-eco-trial,drx_top,11_eco,-4.8,-,+10.6,0,0,-,-,8925,copy of the routed top; ECO aims 15 ps setup and 6 ps hold; 4165 nets rerouted clean; setup lost on the new wires; not kept
 2026-12-23,ci-trial-top,drx_top,10_finish,-5.3,-,+4.0,0,0,-,-,-,clean clone; tile views with clones; ECO to -29.9 ps not kept
+2026-12-23,ci-final,drx_top,10_finish,+9.4,0,+4.9,0,0,-,-,-,clean clone of 7b22bc0; whole make ci passed in 23 minutes

@@ -17,7 +17,7 @@ The design is **not signed off**. See Status below.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +31.2 ps, top +16.1 ps (sign-off slack check); clean rebuild of the top -5.3 ps in the flow's own timing, pending | `first-signoff`, `ci-trial-top` |
+| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +31.2 ps, top +16.1 ps (sign-off slack check); the clean CI build routes at +27.0 and +9.4 ps in the flow's own timing | `first-signoff`, CI of `7b22bc0` |
 | hold at FF, 8 ps uncertainty | >= 0 | tile +8.3 ps, top +4.8 ps (sign-off) | `first-signoff` |
 | flat timing across the hierarchy | >= 0 | +4.0 ps setup at SS, +2.0 ps hold at FF | `make flat-timing` on `top-routed` |
 | cells a tile | planned 18,000 | 25,787 at synthesis with one lane (two lanes: 51,681) | `first-synthesis`, `tile-one-lane` |
@@ -55,8 +55,8 @@ Closed:
   equivalence
 
 Open (each in `signoff/pending`):
-- the clean rebuild of the top misses setup by 5.3 ps on the coefficient
-  broadcast across the spine
+- a top built on tile views with clones routed at -5.3 ps on the
+  coefficient broadcast across the spine (run `ci-trial-top`)
 - the clone step is kept out of placement until equivalence proves a cloned
   tile, so 15 tile registers still drive up to 38 loads
 - no whole run with `--record` on the final layouts yet, so `record` and the
