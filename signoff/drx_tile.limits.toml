@@ -25,3 +25,8 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
+
+# outline at RTL freeze: a core at 68% utilization, die 61.938 by 124.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 7700

@@ -68,7 +68,13 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 
-# throughput, 128 coils at 375 MS/s in and 5 MS/s a coil out
+# outline at RTL freeze: 16 tiles in a row under the spine, 6:1, die
+# 1107.810 by 184.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 204600
+
+# throughput, every coil at 375 MS/s in and up to 5 MS/s out
 # The bounds sit just under 375 and 5 to allow for the rounding of the
 # 0.66667 ns period, and still fail on a single lost cycle.
 [[goal]]
