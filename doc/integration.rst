@@ -4,8 +4,151 @@ Integration notes
 ``drx_top`` is delivered as a hardened block with its GDS, LEF, Liberty views
 for SS and FF (and TT), final netlist, parasitics and constraints of both
 modes. ``make handoff`` collects them in ``build/handoff/``, with the same
-views of ``drx_tile``. The block needs no configuration before its first
-readout beyond the register writes that the interface specification gives.
+views of ``drx_tile``. The block's folder also holds the clone report of the
+broadcast registers and the check of the timing views against the layouts,
+and each level's folder holds its power on the sustained workload. The
+block needs no configuration before its first readout beyond the register
+writes that the interface specification gives.
+
+The block is built with one lane a tile (``LANES = 1``), so its sixteen
+tiles have 16 lanes and serve 64 coils. The converter ports carry those 16
+lanes, and the coils above 63 are outside the register map.
+
+Every figure below names the run that made it, as the table of runs lists it.
+Figures of the top that rest on the SRAM's typical-only view are estimates
+(see Estimates).
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Run
+   * - block die
+     - 1107.810 by 184.680 um
+     - ``top-routed``
+   * - block core
+     - 1105.218 by 182.520 um, 1.08 um inside the die on every side
+     - ``top-routed``
+   * - tile die
+     - 61.938 by 124.200 um, sixteen in one row along the south edge
+     - ``tile-handoff``
+   * - routing layers
+     - M1 to M7 at the block, M1 to M6 in the tiles, M8 and M9 for supply
+     -
+
+The block's LEF is an abstract that blocks M1 to M9 over the whole die, so
+no route of yours can cross the block.
+
+Pins
+----
+
+Signal pins lie on the die edge. Positions are in um from the south-west
+corner, read from the block's LEF of run ``top-routed``. The east edge has
+no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Position
+   * - ``adc_data``
+     - 256 (16 a lane)
+     - south
+     - M5
+     - x 13.7 to 1059.2, each lane's under its tile
+   * - ``adc_frame``
+     - 16
+     - south
+     - M5
+     - x 18.8 to 1062.1
+   * - ``scan_in[0:511]``, ``scan_out[0:511]``
+     - 512 each (32 a tile)
+     - south
+     - M5
+     - x 1.8 to 1106.0, under each tile
+   * - ``scan_en``, ``test_mode``
+     - 1 each
+     - south
+     - M5
+     - x 555.8 and 543.9
+   * - ``clk``, ``rst_n``
+     - 1 each
+     - north
+     - M5
+     - x 553.9 and 554.8
+   * - ``out_valid``, ``out_ready``, ``out_data``
+     - 1, 1, 64
+     - north
+     - M5
+     - x 572.7 to 578.9
+   * - ``scan_in[512:535]``, ``scan_out[512:535]``
+     - 24 each
+     - north
+     - M5
+     - x 15.7 to 1068.0
+   * - ``axi_*`` (AXI4-Lite)
+     - 114
+     - west
+     - M4
+     - y 133.0 to 144.2
+   * - ``aclk_out``, ``arst_n``
+     - 1 each
+     - west
+     - M4
+     - y 142.9 and 138.3
+   * - ``seq_strobe``, ``seq_gate``, ``seq_tag``
+     - 1, 1, 7
+     - west
+     - M4
+     - y 142.7 to 149.2
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's only supply pins, 26 vertical M9 straps
+each, 1.6 um wide on a 43.2 um pitch, over the whole core height (y 1.071 to
+183.609). The ``VDD`` straps start at x 14.096 and the ``VSS`` straps at
+x 10.496. Feed them from the chip's bumps. The grid below them has these
+straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Serves
+   * - M1, M2
+     - 0.018 um
+     - every row
+     - cell rails of the spine
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - spine cells, and the SRAMs' M4 pins below
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - spine cells
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - the tiles' M6 supply pins and the spine's M6 straps
+   * - M8
+     - 1.6 um
+     - 21.6 um
+     - the mesh over the whole die
+   * - M9
+     - 1.6 um
+     - 43.2 um
+     - the mesh, and the block's supply pins
 
 Clocks
 ------
@@ -41,65 +184,190 @@ tree takes beyond it. The figures come from the routed block of run
 ``top-routed`` and rest on the SRAM's typical-only timing view, so they are
 estimates.
 
-Ports
------
+Port budgets
+------------
+
+The block's constraints (``drx_top_func.sdc`` and ``drx_top_shift.sdc`` in
+the hand-off folder) give each port the share of the period that lies
+outside the block. Each budget counts from the mean clock arrival at the
+block's registers, and every port register sits within 30 ps of its clock's
+mean arrival (at most 17.0 ps in run ``top-routed``). Each input is assumed
+driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Side
-     - Budget outside the block
+     - Clock
+     - Budget outside the block (``func``)
    * - ``adc_data``, ``adc_frame``
-     - south, under each lane's tile
+     - ``clk``
      - 267 ps input
    * - ``seq_strobe``, ``seq_gate``, ``seq_tag``
-     - west
-     - 367 ps input
-   * - ``axi_*``, ``aclk_out``
-     - west
-     - 667 ps each way on ``aclk``
+     - ``clk``
+     - 367 ps input, since the source lies across the die
    * - ``out_valid``, ``out_data``
-     - north, centre
+     - ``clk``
      - 267 ps output
    * - ``out_ready``
-     - north, centre
+     - ``clk``
      - 300 ps input
-   * - ``clk``, ``rst_n``
-     - north, centre
-     - clock, asynchronous reset
-   * - ``arst_n``
-     - west
-     - asynchronous reset
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - south for the tiles' chains, north for the top's own
-     - ``shift`` mode at 100 MHz
+   * - ``axi_*``
+     - ``aclk``
+     - 667 ps each way
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 267 ps, hold only on ``scan_out``
+   * - ``rst_n``, ``arst_n``
+     - none
+     - asynchronous, with at most one ``clk`` period inside the block to
+       the synchronizers and no hold check
 
-Every port register sits on the balanced tree within 30 ps of its clock's
-mean arrival at both corners. Each input is assumed driven by a
-``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF.
+In ``shift`` mode every port has 4 ns each way, 40% of the 10 ns shift
+period.
+
+Timing views
+------------
+
+Each corner's view is written from the routed layout with its extracted
+parasitics, in a session of its own, from the functional constraints
+without the driving cells, and with the scan pins left free so that the
+view keeps the shift arcs. The tiles enter the block's views through their
+own views. Time the block with these rules:
+
+- The views' setup and hold arcs already hold the block's 5% derate for
+  on-chip variation, but their clock-to-output and ``aclk_out`` arcs do not.
+  Apply your derate to the block's instance as to any cell
+  (``set_timing_derate -cell_delay``), or the outputs come out 5% early at
+  the late side.
+- Every arc is related to ``clk``. The AXI4-Lite inputs are captured on
+  ``aclk``, two ``clk`` periods after their launch, and their setup arcs
+  count from the next ``clk`` edge instead, so a plain ``clk`` constraint
+  gives them the whole ``aclk`` period.
+- ``scan_out`` keeps a clock-to-output arc in the views, although the
+  functional constraints time only its hold. The arc only tightens your
+  timing.
+
+``make views-check`` times each view against its routed netlist and
+parasitics with the same constraints, one corner a session, arc by arc at
+the ports, and fails on a difference above 2 ps. A view that is up to date
+matches its layout to within the interpolation of its load tables (under
+1 ps), and 2 ps is a quarter of the 8 ps hold uncertainty, well below what a
+view written from an earlier layout shows. Its report is in the hand-off
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Largest difference at SS
+     - Largest difference at FF
+   * - ``drx_tile`` of run ``tile-handoff``
+     - 0.50 ps
+     - 0.36 ps
+   * - ``drx_top`` of run ``top-routed``
+     - 0.94 ps
+     - 0.56 ps
 
 Resets
 ------
 
-``rst_n`` and ``arst_n`` are asynchronous and each enters a two-stage
-synchronizer of its own domain. Hold ``rst_n`` low for at least 32 ``clk``
-cycles and ``arst_n`` for at least 8 ``aclk`` cycles. ``aclk`` and
-``aclk_out`` run through every reset.
+``rst_n`` resets the ``clk`` domain and ``arst_n`` the ``aclk`` domain. Both
+are asynchronous, asserted low, and each enters a two-stage synchronizer of
+its own domain, so a reset takes effect 2 to 3 cycles of its clock after it
+falls at the pin and ends 2 to 3 cycles after it rises.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's mesh runs on M8 and M9 over the whole die. Feed it from the
-chip's bumps on M9. The block's share of the static drop is 2% a rail from
-those feed points, and a tile's 1% from its own M6 pins, with each SRAM
-counted at 3 mW.
+   * - Reset
+     - Minimum length
+     - Resets
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - the whole ``clk`` domain, the tiles included
+   * - ``arst_n``
+     - 8 ``aclk`` cycles
+     - the AXI4-Lite slave
+
+Run ``clk`` before you assert either reset and keep it running. ``aclk`` and
+``aclk_out`` come from a divider without a reset, so they run through every
+reset. At power-up, assert both resets together and release them in either
+order. Either reset can also be asserted alone. The slave takes its first
+transfer 8 ``clk`` cycles after the core leaves reset, which is 10 to 11
+``clk`` cycles after ``rst_n`` rises at the pin, and answers a transfer that
+it had accepted when the core entered reset with SLVERR.
 
 Test
 ----
 
 In ``shift`` mode hold ``test_mode`` high, which opens the divider's gate so
-that ``aclk`` equals ``clk``, and shift with ``scan_en`` high at 100 MHz. The
-tiles have 32 chains each and the top 24, none longer than 500 flops. The
-chains of the ASAP7 scan flops invert at every stage, so a chain with an odd
-count of flops returns its input inverted.
+that ``aclk`` equals ``clk``, and shift with ``scan_en`` high at 100 MHz.
+Both pins are at the centre of the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Count
+     - Flops a chain
+     - Ports
+     - Run
+   * - tile chains
+     - 32 a tile, 512 in all
+     - 222 to 311
+     - ``scan_in[0:511]``, ``scan_out[0:511]``, south
+     - ``tile-handoff``
+   * - top chains
+     - 24
+     - 361 to 368
+     - ``scan_in[512:535]``, ``scan_out[512:535]``, north
+     - ``top-placed``
+
+No chain is longer than 500 flops. The chains of the ASAP7 scan flops invert
+at every stage, so a chain with an odd count of flops returns its input
+inverted.
+
+Power and IR drop
+-----------------
+
+Power is taken on the testbench's sustained workload (every coil at
+375 MS/s in and 5 MS/s out) at TT, from the first whole sign-off runs of
+both levels. The static drop is shared out between the levels: 1% a rail
+inside a tile from its M6 pins and 2% at the block from the M9 straps, with
+ideal supplies at those pins. Your own drop to the M9 straps comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+     - Run
+   * - power on the workload
+     - 17.8 mW
+     - 99.2 mW, of which 71.7 mW is the ten SRAMs
+     - ``first-signoff``
+   * - static drop, ``VDD``
+     - 0.60% (4.2 mV), limit 1%
+     - 1.65% (11.6 mV), limit 2%
+     - ``first-signoff``
+   * - static drop, ``VSS``
+     - 0.38% (2.7 mV), limit 1%
+     - 1.82% (12.7 mV), limit 2%
+     - ``first-signoff``
+
+The top's figure counts each tile at 0 mW, because the tiles' views carry no
+power, and each SRAM at its typical view's 4.2 mW plus the 3 mW that the
+sign-off configuration adds for it. The block as a whole therefore takes
+about 99.2 + 16 x 17.8 = 384 mW. The worst drop of the top lies at the
+coefficient SRAMs at the centre of the spine.
+
+Estimates
+---------
+
+The SRAM has a typical view only, which the flow takes at every corner with
+10% derates both ways. These figures rest on it and are estimates: the
+block's timing and its views, the clock insertion delays and the lead of
+``aclk_out``, the top's power and the top's IR drop. The tile's figures do
+not depend on it.

@@ -72,6 +72,63 @@ endef
 $(eval $(call handoff_level,drx_tile,$(TILE),$(TILE_VIEWS)))
 $(eval $(call handoff_level,drx_top,$(TOP),$(BLOCK_VIEWS)))
 
+# The block's folder also takes the reports that cover both levels: the
+# clone groups of the broadcast registers and the check of the timing views.
+# These come from the integration checks and are not made here, so a
+# hand-off before them fails.
+VIEWS_CHECK ?= $(BUILD)/views_check
+$(eval $(call handoff_file,drx_top,clone_report.txt,$(INTEGRATION)/clone_report.txt,$(INTEGRATION)/clone_report.txt))
+$(eval $(call handoff_file,drx_top,clone_report.tsv,$(INTEGRATION)/clone_report.tsv,$(INTEGRATION)/clone_report.tsv))
+$(eval $(call handoff_file,drx_top,views_check.txt,$(VIEWS_CHECK)/views_check.txt,$(VIEWS_CHECK)/views_check.txt))
+$(eval $(call handoff_file,drx_top,views_check.tsv,$(VIEWS_CHECK)/views_check.tsv,$(VIEWS_CHECK)/views_check.tsv))
+
+# Each level's power on the sustained workload, as the power check of its
+# last whole sign-off run found it. A report without the figure fails.
+HANDOFF_SIGNOFF_drx_tile ?= $(BUILD)/signoff/drx_tile
+HANDOFF_SIGNOFF_drx_top ?= $(BUILD)/signoff/drx_top
+
+define POWER_FIGURE
+import json, os, sys, time
+folder, level = sys.argv[1:]
+path = folder + "/report.json"
+try:
+    with open(path) as file:
+        report = json.load(file)
+except (OSError, ValueError) as error:
+    sys.exit(f"FAIL  no sign-off report of {level}: {error}")
+power = report.get("checks", {}).get("power", {})
+figures = {key: entry.get("value") for key, entry in power.get("figures", {}).items()}
+if not isinstance(figures.get("power_mw"), (int, float)):
+    said = "; ".join(item.get("text", "") for item in power.get("items", []))
+    sys.exit(f"FAIL  {path} gives no power figure of {level}: {power.get('status', 'no power check')} {said[:160]}")
+written = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
+total = next((item["text"] for item in power.get("items", []) if item.get("name") == "total"), "")
+print(f"Power of {level} on the sustained workload")
+print(f"sign-off run in {folder}, {written}, verdict {report.get('verdict', 'unknown')}, power check {power.get('status')}")
+print(f"{'total':<14} {figures['power_mw']:9.2f} mW  ({total})")
+for part in ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro"):
+    if isinstance(figures.get(part + "_power_mw"), (int, float)):
+        print(f"{part:<14} {figures[part + '_power_mw']:9.2f} mW")
+if isinstance(figures.get("workload_ns"), (int, float)):
+    print(f"{'workload':<14} {figures['workload_ns']:9.1f} ns, {figures.get('workload_energy_nj', float('nan')):.1f} nJ")
+for note in power.get("notes", []):
+    print(f"note: {note}")
+endef
+export POWER_FIGURE
+
+# $(call handoff_power,LEVEL)
+define handoff_power
+$(HANDOFF)/$(1)/$(1)_power.txt: FORCE
+	@mkdir -p $$(dir $$@)
+	@python3 -c "$$$$POWER_FIGURE" $(HANDOFF_SIGNOFF_$(1)) $(1) > $$@.new || { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@sed -n 3p $$@
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/$(1)_power.txt
+endef
+
+$(eval $(call handoff_power,drx_tile))
+$(eval $(call handoff_power,drx_top))
+
 # $(call handoff_sums,LEVEL)
 define handoff_sums
 	@cd $(HANDOFF)/$(1) && sha256sum $(notdir $(HANDOFF_FILES_$(1))) > SHA256SUMS
@@ -105,6 +162,13 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CLEAN ?= 1
 SIGNOFF_RESULTS ?= $(BUILD)/signoff/summary
+
+# Release runs follow the whole runs where SIGNOFF_RELEASE is 1, and the
+# whole runs write their figures to the project's table of sign-off runs
+# where SIGNOFF_RECORD is 1.
+SIGNOFF_RELEASE ?= 0
+SIGNOFF_RECORD ?= 0
+SIGNOFF_RECORD_OPTION = $(if $(filter 1,$(SIGNOFF_RECORD)), --record)
 
 # true while make only prints its commands (make -n)
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -155,11 +219,14 @@ signoff-item-$(1):
 	@$$(if $$(dry_run),$(3),$$(call signoff_run,$(1),$(2),$(3)))
 endef
 
+# The top's item writes the block's views too, which the views check reads
+# before the hand-off. The hand-off comes after every check, since it takes
+# their reports. It does not need them to pass: a design that is not signed
+# off still hands off its best layout, with the reports that say so.
 $(eval $(call signoff_item,drx_tile,,$$(MAKE) finish-tile gds-tile views-tile))
-$(eval $(call signoff_item,drx_top,drx_tile,$$(MAKE) finish-top gds-top))
-$(eval $(call signoff_item,handoff,drx_top,$$(MAKE) handoff))
-$(eval $(call signoff_item,signoff-drx_tile,drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_tile))
-$(eval $(call signoff_item,signoff-drx_top,drx_top,$$(SIGNOFF) run signoff/drx_top.toml -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_top))
+$(eval $(call signoff_item,drx_top,drx_tile,$$(MAKE) finish-top gds-top views-block))
+$(eval $(call signoff_item,signoff-drx_tile,drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_tile))
+$(eval $(call signoff_item,signoff-drx_top,drx_top,$$(SIGNOFF) run signoff/drx_top.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_top))
 $(eval $(call signoff_item,check-floorplan,drx_top,$$(MAKE) check-floorplan))
 $(eval $(call signoff_item,reset-x,,$$(MAKE) reset-x))
 $(eval $(call signoff_item,scan-shift,drx_top,$$(MAKE) scan-shift))
@@ -169,8 +236,18 @@ $(eval $(call signoff_item,loads,integration-sources,$$(MAKE) -o integration-sou
 $(eval $(call signoff_item,port-skew,integration-sources,$$(MAKE) -o integration-sources port-skew))
 $(eval $(call signoff_item,slvt,integration-sources,$$(MAKE) -o integration-sources slvt))
 $(eval $(call signoff_item,integration-bad,integration-sources,$$(MAKE) -o integration-sources integration-bad))
+$(eval $(call signoff_item,views-check,drx_top,$$(MAKE) views-check))
+$(eval $(call signoff_item,views-check-bad,drx_top,$$(MAKE) views-check-bad))
 $(eval $(call signoff_item,equiv-tile,drx_tile,$$(MAKE) equiv-tile))
 $(eval $(call signoff_item,equiv-top,drx_top,$$(MAKE) equiv-top))
+$(eval $(call signoff_item,handoff,drx_top,$$(MAKE) handoff))
+
+# The release runs apply the release bars, on which no item may be open,
+# and follow a level's whole run only where that passed.
+ifeq ($(SIGNOFF_RELEASE),1)
+$(eval $(call signoff_item,release-drx_tile,signoff-drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml --release -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_tile.release))
+$(eval $(call signoff_item,release-drx_top,signoff-drx_top,$$(SIGNOFF) run signoff/drx_top.toml --release -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_top.release))
+endif
 
 # Start from no build of either level, unless SIGNOFF_CLEAN=0 lets the
 # stages whose inputs are unchanged stand. Every item runs, one at a time,
@@ -183,7 +260,7 @@ endef
 signoff:
 	@echo "sign-off of drx_tile and drx_top, results in $(SIGNOFF_RESULTS)"
 	rm -rf $(SIGNOFF_RESULTS)
-	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(TILE) $(TOP) $(HANDOFF) $(CHECKS) $(INTEGRATION) $(EQUIV))
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(TILE) $(TOP) $(HANDOFF) $(CHECKS) $(INTEGRATION) $(VIEWS_CHECK) $(EQUIV))
 	@mkdir -p $(SIGNOFF_RESULTS)
 	@{ git rev-parse --short HEAD 2>/dev/null || echo unknown; } > $(SIGNOFF_RESULTS)/commit
 	@if [ -n "$$(git --no-optional-locks status --porcelain --untracked-files=no 2>/dev/null)" ]; then echo "with local changes" >> $(SIGNOFF_RESULTS)/commit; fi
