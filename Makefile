@@ -171,3 +171,4 @@ include tools/equiv.mk
 include ci.mk
 include tools/integration.mk
 include flow/handoff.mk
+include tools/views_check.mk
