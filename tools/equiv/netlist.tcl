@@ -40,3 +40,65 @@ if {$removed == 0} {
 }
 write_verilog -remove_cells $physical $::env(EQUIV_COPY)
 puts "copy in $::env(EQUIV_COPY)"
+
+# Fold each register clone of the placement's clone step back into its
+# register, and write that netlist too, with the pairs as hints for the
+# check of the clones. The rest of the netlist stays as it is, so the two
+# netlists differ in the clones alone.
+set pairs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || ![regexp {^(.*)_clone\d+$} [$inst getName] -> original]} {
+    continue
+  }
+  set register [$block findInst $original]
+  if {$register eq "NULL"} {
+    error "clone [$inst getName] has no register $original"
+  }
+  lappend pairs [list $inst $register]
+}
+set lines {}
+set registers {}
+foreach pair $pairs {
+  lassign $pair clone register
+  set clone_name [string map {\\ {}} [$clone getName]]
+  set register_name [string map {\\ {}} [$register getName]]
+  foreach iterm [$clone getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set target [[$register findITerm [[$iterm getMTerm] getName]] getNet]
+    if {$target eq "NULL"} {
+      error "register $register_name has no net on the pin that its clone $clone_name drives"
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $target
+      }
+    }
+    foreach port [$net getBTerms] {
+      $port disconnect
+      $port connect $target
+    }
+  }
+  odb::dbInst_destroy $clone
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+  set index [llength $lines]
+  lappend lines "word c$index = A:@q:$clone_name" "word o$index = B:@q:$register_name" "map c$index = o$index"
+  lappend registers $register_name
+}
+foreach register_name [lsort -unique $registers] {
+  set index [llength $lines]
+  lappend lines "word c$index = A:@q:$register_name" "word o$index = B:@q:$register_name" "map c$index = o$index"
+}
+puts "folded [llength $pairs] register clones"
+write_verilog -remove_cells $physical $::env(EQUIV_SINGLE)
+puts "netlist without clones in $::env(EQUIV_SINGLE)"
+file mkdir $::env(EQUIV_CLONE_HINTS)
+set channel [open $::env(EQUIV_CLONE_HINTS)/hints.lec w]
+puts $channel "# written by tools/equiv/netlist.tcl: each register clone of the placement and its register"
+puts $channel [join $lines \n]
+close $channel

@@ -12,7 +12,7 @@ started=$SECONDS
 mkdir -p "$EQUIV_WORK"
 work=$(realpath -e "$EQUIV_WORK")
 inputs=$work/in
-rm -rf "$inputs" "$work/synth" "$work"/*.v "$work"/report.json "$work"/eqcheck.log
+rm -rf "$inputs" "$work/synth" "$work"/*.v "$work"/*.json "$work"/*.log
 mkdir -p "$inputs" "$work/logs"
 
 # elapsed seconds of a step
@@ -56,13 +56,19 @@ done
 # write the stage's netlist and a copy without the scan outputs
 step_start
 EQUIV_DB=$flow/$stage EQUIV_NETLIST=$work/$name.v EQUIV_COPY=$inputs/net.v EQUIV_REMOVE_PORT=scan_out \
+  EQUIV_SINGLE=$inputs/single.v EQUIV_CLONE_HINTS=$inputs/clones \
   $EQUIV_PNR tools/equiv/netlist.tcl > "$work/logs/netlist.log" 2>&1 \
   || { tail -20 "$work/logs/netlist.log"; echo "$top: FAIL, the netlist could not be written"; exit 1; }
 step_time "netlist $name.v written"
+clones=$(grep -cE '^word c[0-9]+ = A:@q:.*_clone[0-9]+$' "$inputs/clones/hints.lec" || true)
+echo "$top: $clones register clones, proved against their registers in a check of their own"
 
 # break one gate before the named output where asked, to see the check fail
 if [[ -n ${EQUIV_BREAK:-} ]]; then
   python3 tools/equiv/break_gate.py "$inputs/net.v" "$EQUIV_BREAK"
+  if [[ $clones -eq 0 ]]; then
+    cp "$inputs/net.v" "$inputs/single.v"
+  fi
 fi
 
 # Synthesize again with the inner stages, which guide the check. They fit
@@ -111,40 +117,56 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/ref.findings"; then
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/ref.findings" | sed 's/^/  /'
 fi
 
-# fill in the job
+# fill in the jobs
 clocks=$(printf "'%s', " $EQUIV_CLOCKS)
 control_rule=on
 if [[ $(wc -w <<< "$EQUIV_CLOCKS") -gt 1 ]]; then
   control_rule=off
 fi
-sed -e "s|@TOP@|$top|" \
-  -e "s|@LIBERTY@|$(printf "'%s', " $libraries | sed 's/, $//')|" \
-  -e "s|@GOLDEN_X@|$golden_x|" \
-  -e "s|@CLOCKS@|${clocks%, }|" \
-  -e "s|@CONTROL_RULE@|$control_rule|" \
-  -e "s|@THREADS@|$threads|" \
-  -e "s|@WALL_S@|$wall|" \
-  tools/equiv/job.yaml > "$work/job.yaml"
+for job in job clones; do
+  sed -e "s|@TOP@|$top|" \
+    -e "s|@LIBERTY@|$(printf "'%s', " $libraries | sed 's/, $//')|" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
+    -e "s|@CLOCKS@|${clocks%, }|" \
+    -e "s|@CONTROL_RULE@|$control_rule|" \
+    -e "s|@THREADS@|$threads|" \
+    -e "s|@WALL_S@|$wall|" \
+    tools/equiv/$job.yaml > "$work/$job.yaml"
+done
 
-# Run the check. Only exit 0 passes: 1 is a difference, 2 no answer within
+# Run one check. Only exit 0 passes: 1 is a difference, 2 no answer within
 # the budget, and the outer limit stops a check that overruns its own.
-step_start
-echo "$top: checking, at most $wall s on $threads threads, log in $work/eqcheck.log"
-set +e
-(cd "$work" && timeout $((wall + 120)) $EQUIV_CHECK --config job.yaml) > "$work/logs/check.log" 2>&1
-result=$?
-set -e
-step_time "check ended with exit $result"
-grep -h 'Verdict:' "$work/logs/check.log" | sed 's/^.*Verdict:/Verdict:/' | cut -c1-700 || true
-if [[ $result -ne 0 ]] || ! grep -q 'Verdict: EQUIVALENT' "$work/logs/check.log"; then
-  case $result in
-    1) why="not equivalent" ;;
-    2) why="no answer" ;;
-    124) why="time-out after $((wall + 120)) s" ;;
-    *) why="the check could not run" ;;
-  esac
-  tail -20 "$work/logs/check.log" | cut -c1-400
-  echo "$top: FAIL ($why) for $stage after $((SECONDS - started)) s"
-  exit 1
+# check JOB WHAT
+check() {
+  local job=$1 what=$2 result why
+  step_start
+  echo "$top: checking $what, at most $wall s on $threads threads, log in $work/logs/$job.log"
+  set +e
+  (cd "$work" && timeout $((wall + 120)) $EQUIV_CHECK --config $job.yaml) > "$work/logs/$job.log" 2>&1
+  result=$?
+  set -e
+  step_time "check of $what ended with exit $result"
+  grep -h 'Verdict:' "$work/logs/$job.log" | sed 's/^.*Verdict:/Verdict:/' | cut -c1-700 || true
+  if [[ $result -ne 0 ]] || ! grep -q 'Verdict: EQUIVALENT' "$work/logs/$job.log"; then
+    case $result in
+      1) why="not equivalent" ;;
+      2) why="no answer" ;;
+      124) why="time-out after $((wall + 120)) s" ;;
+      *) why="the check could not run" ;;
+    esac
+    tail -20 "$work/logs/$job.log" | cut -c1-400
+    echo "$top: FAIL ($why) for $what of $stage after $((SECONDS - started)) s"
+    exit 1
+  fi
+}
+
+# The netlist with its clones folded back is proved equal to the RTL. The
+# netlist with its clones then stands as the golden for that one, with each
+# clone paired with its register, which holds where a clone powers up like
+# its register. A clone shares its register's inputs, so they agree from
+# the first clock edge on whatever their power-up values.
+check job "the netlist without clones against the RTL"
+if [[ $clones -gt 0 ]]; then
+  check clones "the $clones clones against their registers"
 fi
 echo "$top: PASS, $stage equal to the RTL, in $((SECONDS - started)) s"
