@@ -6,6 +6,10 @@ open_stage 4_scan
 # place again for timing, from scratch, with the chains stitched
 global_placement -timing_driven -density [placement_density]
 
+# Clone the broadcast and reset registers that drive more than 32 loads,
+# each copy placed among the loads that it takes over
+source flow/common/clone.tcl
+
 # buffer the ports, then repair slew, load and setup on placed wires
 estimate_parasitics -placement
 buffer_ports

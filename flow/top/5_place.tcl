@@ -9,6 +9,10 @@ open_top_stage 4_scan
 global_placement -timing_driven -density 0.6
 release_anchors
 
+# Clone the broadcast and reset registers that drive more than 32 loads,
+# each copy placed among the loads that it takes over
+source flow/common/clone.tcl
+
 # buffer the ports, then repair slew, load and setup on placed wires
 estimate_parasitics -placement
 buffer_ports
