@@ -172,3 +172,4 @@ include ci.mk
 include tools/integration.mk
 include flow/handoff.mk
 include tools/views_check.mk
+include tools/hold_buffers.mk
