@@ -1121,6 +1121,7 @@ module drx_tb;
   localparam bit [31:0] STEP_NEAR = 32'h0140_0100;   // 10 and a little, branch 0 only
 
   bit [63:0] file_sets [3][256];
+  bit file_sets_read = 0;
 
   function automatic bit [15:0] nco_address(int coil, int word);
     return ADDR_NCO + 16'(16 * coil + 4 * word);
@@ -1165,6 +1166,8 @@ module drx_tb;
   task automatic load_branches(input int set, input bit [31:0] branches);
     bit [63:0] value;
     int address;
+    if (set >= SET_FILE && !file_sets_read)
+      fail($sformatf("bench: coefficient set %0d is used before its file is read", set));
     for (int branch = 0; branch < 32; branch++) begin
       if (!branches[branch])
         continue;
@@ -1542,11 +1545,13 @@ module drx_tb;
   // The first readout ends with the gate low in the check cycle of its
   // fourth instant, which is not issued; the second ends one cycle after the
   // check of its sixth, which is issued. A third readout at R = 40 has
-  // instants as close as the programming rules allow.
+  // instants as close as the programming rules allow, and a fourth at R = 21
+  // has a CIC output meet a draining resampler queue.
   task automatic test_rates();
     localparam bit [31:0] STEP_64 = 32'h0025_8000 + 32'h0001_3579;
     localparam bit [31:0] STEP_11 = 32'h00E9_999A;
     localparam bit [31:0] STEP_40 = 32'h003C_0000;
+    localparam bit [31:0] STEP_21 = 32'h0074_2468;
     int gate;
     watchdog_cycles = 24000;
     start_run();
@@ -1578,7 +1583,7 @@ module drx_tb;
     // and issues nothing.
     program_coils(0, COILS, 17);
     set_tones(6000, 20000, 1000, 32'h0080_0000);
-    load_branches(17, branch_mask(STEP_40, 10));
+    load_branches(15, branch_mask(STEP_40, 10));
     configure(40, STEP_40, 1);
     wait_slot(0);
     seq_gate = 1;
@@ -1595,6 +1600,16 @@ module drx_tb;
     seq_strobe = 0;
     seq_tag = 7'h4B;
     wait_issued(19);
+    lower_gate();
+
+    // At R = 21 the second output of coil 2 after an instant arrives in
+    // the cycle in which its queued first output drains into the window,
+    // so it must queue behind that one.
+    load_branches(3, branch_mask(STEP_21, 5));
+    configure(21, STEP_21, 1);
+    wait_cycles(30);
+    raise_gate(0, 7'h35);
+    wait_issued(24);
     lower_gate();
     finish_run();
   endtask
@@ -2371,6 +2386,7 @@ module drx_tb;
       foreach (set_lines[index])
         file_sets[set][index] = set_lines[index];
     end
+    file_sets_read = 1;
   endtask
 
   // Unit vectors, then the unit-gain sets for R = 8 and R = 64 through the
