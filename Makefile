@@ -44,7 +44,7 @@ CHAIN_LIMIT := 500
 # $(call layout_stage,FOLDER,SCRIPTS,STAGE,PREVIOUS,MORE INPUTS,SDC,FLAVOURS)
 define layout_stage
 $(1)/$(3).sum: $(1)/$(4) FORCE
-	$$(call stamp,$$@,$(1)/$(4) $(2)/$(3).tcl $(wildcard flow/common/*.tcl) $(6) $(5),$(PNR_VERSION) $(7) $(CHAIN_LIMIT))
+	$$(call stamp,$$@,$(1)/$(4) $(2)/$(3).tcl $(wildcard flow/common/*.tcl) $(6) $(5),$(PNR_VERSION) $(7) $(CHAIN_LIMIT) $(HOLD_REPAIR_OPTIONS))
 
 $(1)/$(3).odb: $(1)/$(3).sum
 	@echo "stage $(3), log in $(1)/logs/$(3).log"

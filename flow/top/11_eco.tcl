@@ -44,11 +44,18 @@ foreach inst [$block getInsts] {
   dict set standing [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair limits, setup and hold on the extracted parasitics
+# Repair only what misses, on the extracted parasitics. A repair of limits
+# or setup where they were met took 20 to 40 ps of setup on the new wires.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$limits > 0} {
+  repair_design
+}
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
+}
 detailed_placement
 check_placement -verbose
 global_connect

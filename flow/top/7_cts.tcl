@@ -143,6 +143,10 @@ if {$port_buffer ne $divider} {
 }
 puts "aclk_out driven by [$port_buffer getName] from [$aclk_root getName]"
 
+# Clock each SRAM ahead of the registers around it. This comes before the
+# balance, whose delay buffers and trims then move the SRAM with its tree.
+write_report 7_cts_sram.txt [hang_sram_clocks $srams]
+
 # time the tree as built, the port budgets from the mean arrival
 set ::clock_tree_built 1
 read_constraints
@@ -178,12 +182,23 @@ lappend lines {*}[trim_branches $branches]
 lappend lines "[trim_leaves] leaves of the register trees resized"
 write_report 7_cts_balance.txt $lines
 
-# hang each SRAM on the nearest leaf of the register trees
-write_report 7_cts_sram.txt [hang_sram_clocks $srams]
-
 # legalize the tree's buffers and join their supply pins
 detailed_placement
 global_connect
+
+# Stitch the top's chains again by clock leaf, as the tile does, since a
+# shift path between two leaves, most of all between two columns, needs a
+# hold buffer or more. Each chain keeps its ports and both end flops.
+set tile_master [[ord::get_db] findMaster drx_tile]
+set tile_chains [llength [lsearch -all -glob [lmap mterm [$tile_master getMTerms] { $mterm getName }] {scan_in\[*}]]
+set inputs {}
+set outputs {}
+for {set chain [expr {$tile_chains * [llength $tiles]}]} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+  lappend inputs "scan_in\[$chain\]"
+  lappend outputs "scan_out\[$chain\]"
+}
+set lengths [stitch_by_clock_leaf $inputs $outputs $::env(FLOW_CHAIN_LIMIT)]
+puts "top chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 estimate_parasitics -placement
 
 # read the constraints again, since the mean arrival moved with the balance
@@ -198,13 +213,21 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$::env(HOLD_REPAIR_OPTIONS)
 
 # legalize the repair's cells and join their supply pins
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# trace the top's chains with their hold buffers
+set lines {}
+foreach chain [trace_chains $inputs $outputs] {
+  lassign $chain input output count
+  lappend lines [format "%-16s %-17s %4d flops" $input $output $count]
+}
+write_report 7_cts_chains.txt $lines
 
 # insertion delay, skew and the registers of every interface
 set figures [report_clock_tree 7_cts]

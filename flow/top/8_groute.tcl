@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 1
+repair_timing -hold -hold_margin 1 {*}$::env(HOLD_REPAIR_OPTIONS)
 
 # legalize the repair's cells and route the nets that they touched
 detailed_placement

@@ -134,28 +134,40 @@ proc register_leaf_nets {} {
   return [dict values $leaves]
 }
 
-# Hang each SRAM's clock pin on the leaf of the register trees whose driver
-# stands nearest the pin, so that the SRAM is clocked with the registers
-# around it. The pin sits at a corner of the SRAM, and a leaf far from it,
-# as that of the registers of its read data could be, made the SRAM late
-# through the long wire, which every one of its inputs then paid for in
-# hold buffers.
+# Clock each SRAM from a buffer of its own at its clock pin, fed from the
+# root of the nearest register tree. The SRAM's inputs come straight from
+# registers around it, and its hold time of 50 ps is more than their
+# clock-to-output and inverter take at FF, so the SRAM must not be late. On
+# a leaf its 25 fF pin made the leaf, and the SRAM with it, some 40 ps late,
+# which every input pin paid for in hold buffers. From its own buffer it is
+# clocked a little ahead of the registers, and its read data, 218 ps after
+# the clock, keep ample hold.
 proc hang_sram_clocks {srams} {
-  set leaves [register_leaf_nets]
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_regs\d+$} [$inst getName]]} {
+      lappend roots $inst
+    }
+  }
   set lines {}
+  set index 0
   foreach sram $srams {
-    lassign [iterm_centre [$sram findITerm clk]] pin_x pin_y
+    set pin [$sram findITerm clk]
+    lassign [iterm_centre $pin] pin_x pin_y
     set nearest inf
-    foreach net $leaves {
-      lassign [inst_centre [net_driver $net]] x y
+    foreach root $roots {
+      lassign [inst_centre $root] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $nearest} {
         set nearest $distance
-        set leaf $net
+        set feed $root
       }
     }
-    [$sram findITerm clk] connect $leaf
-    lappend lines [format "%-42s on %s, whose driver stands %.1f um from the pin" [$sram getName] [$leaf getName] $nearest]
+    set net [add_clock_buffer clk_sram$index $::branch_buffer $pin_x $pin_y [signal_net $feed 1]]
+    $pin connect $net
+    lappend lines [format "%-42s on clk_sram%d from %s, which stands %.1f um from the pin" \
+      [$sram getName] $index [$feed getName] $nearest]
+    incr index
   }
   return $lines
 }

@@ -97,7 +97,7 @@ TOP_ECO_SETUP_MARGIN ?= 0
 TOP_ECO_HOLD_MARGIN ?= 0
 
 $(TOP)/11_eco.sum: $(TOP)/10_finish.odb FORCE
-	$(call stamp,$@,$(TOP)/final.odb $(TOP)/final.spef flow/top/11_eco.tcl $(TOP_LATE_SCRIPTS) $(wildcard flow/common/*.tcl) $(TOP_SDC),$(PNR_VERSION) $(TOP_VT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN))
+	$(call stamp,$@,$(TOP)/final.odb $(TOP)/final.spef flow/top/11_eco.tcl $(TOP_LATE_SCRIPTS) $(wildcard flow/common/*.tcl) $(TOP_SDC),$(PNR_VERSION) $(TOP_VT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS))
 
 $(TOP)/11_eco.done: $(TOP)/11_eco.sum
 	@echo "stage 11_eco, log in $(TOP)/logs/11_eco.log"
