@@ -64,7 +64,7 @@ PNR ?= laypnr
 YOSYS ?= yosys
 VERILATOR ?= verilator
 SCAN_SHIFT := $(CHECKS)/scan_shift
-SCAN_SHIFT_STAGE ?= 6_detail
+SCAN_SHIFT_STAGE ?= final
 SCAN_SHIFT_VT := LVT RVT SLVT
 SCAN_SHIFT_NETLIST = NETLIST_DB=$(1) NETLIST_FILE=$(2) $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit \
   checks/scan_shift/write_netlist.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
