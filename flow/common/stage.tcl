@@ -49,6 +49,21 @@ proc read_constraints {} {
   }
 }
 
+# Keep the net of every signal port as the port buffering left it, so that
+# the buffer at each port stays. A rebuild of logic in setup repair took the
+# buffer of out_ready into a NOR2 gate, which left the port on logic.
+proc hold_port_nets {} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "held the nets of $held ports"
+}
+
 # open the database that a stage left, at the given corners
 proc open_stage {stage {corners SS}} {
   read_kit $corners

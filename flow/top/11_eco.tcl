@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
 # Repair only what misses, on the extracted parasitics. A repair of limits
 # or setup where they were met took 20 to 40 ps of setup on the new wires.
 global_route -start_incremental
+hold_port_nets
 if {$limits > 0} {
   repair_design
 }
