@@ -49,19 +49,34 @@ proc read_constraints {} {
   }
 }
 
-# Keep the net of every signal port as the port buffering left it, so that
-# the buffer at each port stays. A rebuild of logic in setup repair took the
-# buffer of out_ready into a NOR2 gate, which left the port on logic.
-proc hold_port_nets {} {
-  set held 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
+# Put a buffer back on every input port that drives anything else than one
+# buffer. A rebuild of logic in setup repair took the buffer of out_ready
+# into a NOR2 gate, which left the port on logic. Holding the port nets
+# instead left the top 64 ps short of setup after detailed routing.
+proc rebuffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      incr held
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_${name} -net_name port_${name} \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    puts "input [$bterm getName] drove [llength $loads] loads with no buffer first, buffered again"
+    incr added
   }
-  puts "held the nets of $held ports"
+  puts "$added input ports buffered again"
 }
 
 # open the database that a stage left, at the given corners

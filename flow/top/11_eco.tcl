@@ -47,7 +47,6 @@ foreach inst [$block getInsts] {
 # Repair only what misses, on the extracted parasitics. A repair of limits
 # or setup where they were met took 20 to 40 ps of setup on the new wires.
 global_route -start_incremental
-hold_port_nets
 if {$limits > 0} {
   repair_design
 }
@@ -57,6 +56,7 @@ if {$setup < $setup_margin} {
 if {$hold < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
 }
+rebuffer_bare_inputs
 detailed_placement
 check_placement -verbose
 global_connect

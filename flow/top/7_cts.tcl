@@ -210,7 +210,6 @@ estimate_parasitics -placement
 # kit's hold buffers, which the common list of barred cells names among the
 # weakest sizes, because each stands for two or three plain buffers on the
 # shift paths between neighbouring flops.
-hold_port_nets
 repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

@@ -38,10 +38,10 @@ estimate_parasitics -global_routing
 # aims 20 ps above met, because with a smaller aim the repair stopped short
 # of met on the paths across the spine.
 global_route -start_incremental
-hold_port_nets
 repair_design
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 1 {*}$::env(HOLD_REPAIR_OPTIONS)
+rebuffer_bare_inputs
 
 # legalize the repair's cells and route the nets that they touched
 detailed_placement
