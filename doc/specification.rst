@@ -51,6 +51,34 @@ lane 64.
 that, comes nearest to the plan. The block therefore serves 64 coils on 16
 lanes, and the converter ports carry 16 lanes.
 
+The plan estimated about 320,000 cells for the block and 18,000 for a
+tile. The measured sizes with one lane a tile are larger, and replace the
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Routed
+   * - ``drx_tile``
+     - 25,787
+     - 26,829
+     - 28,698
+   * - ``drx_top``, its own cells
+     - 24,353
+     - 30,518
+     - 38,579
+   * - block, 16 tiles and the top
+     - 436,945
+     - 459,782
+     - 497,747
+
+The placed and routed counts include taps, clones, clock buffers and the
+repair's buffers, but not fillers. They come from the build of commit
+``6d332fa`` (runs ``tile-clones`` and ``top-release-candidate``).
+
 Formats
 -------
 

@@ -9,6 +9,18 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 read_spef -corner ss $build/final.spef
 read_spef -corner ff $build/final.spef
 
+# Time the AXI4-Lite ports' hold from clk's mean arrival as well, as the
+# shift mode does, since the flow times the functional mode alone and the
+# mean arrival of clk at FF lies a few ps before that of aclk. The ports
+# are taken 5 ps early, because flat timing, one corner at a time, read
+# -1.6 ps of shift-mode hold from axi_arvalid where this session read
+# +3.8 ps with both corners loaded.
+set shift_reference [at_mean_arrival clk]
+set_input_delay {*}$shift_reference -min -5 -add_delay [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*]
+  axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set_output_delay {*}$shift_reference -min 0 -add_delay [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*]
+  axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+
 # The aims of the repair, 0 unless a run asks for more.
 set setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
 set hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
