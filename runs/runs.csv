@@ -45,3 +45,8 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-23,top-eco-trial,drx_top,11_eco,-4.8,-,+10.6,0,0,-,-,8925,copy of the routed top; ECO aims 15 ps setup and 6 ps hold; 4165 nets rerouted clean; setup lost on the new wires; not kept
 2026-12-23,ci-trial-top,drx_top,10_finish,-5.3,-,+4.0,0,0,-,-,-,clean clone; tile views with clones; ECO to -29.9 ps not kept
 2026-12-23,ci-final,drx_top,10_finish,+9.4,0,+4.9,0,0,-,-,-,clean clone of 7b22bc0; whole make ci passed in 23 minutes
+2026-12-23,tile-clones,drx_tile,10_finish,+21.8,0,+9.3,0,0,5255.4,28698,9217,clone step back in placement; 15 registers cloned; equivalence proved in two jobs
+2026-12-23,top-hold-fix,drx_top,11_eco,+4.3,0,+0.3,0,0,135871.6,38527,8931,SRAM clocks on own buffers; top chains by clock leaf; hold repair of misses only; routed -7.5/-3.1; out_ready lost its buffer
+2026-12-23,top-held-ports,drx_top,11_eco,-38.5,-,+4.2,0,0,-,-,8931,port nets held through the repairs; routed -63.8/-3.6; dropped
+2026-12-23,top-rebuffer,drx_top,11_eco,+0.8,0,+3.8,0,0,135876.1,38605,8931,input ports buffered again after repair; ECO hold aim 4 ps; flat shift FF hold -1.6 ps
+2026-12-23,top-release-candidate,drx_top,11_eco,+0.8,0,+4.2,0,0,-,-,8931,ECO times AXI4-Lite ports from clk too; flat timing +0.8 setup SS / +1.2 hold FF
