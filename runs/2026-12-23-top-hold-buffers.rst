@@ -52,7 +52,39 @@ Three causes were found:
   since a repair of limits or setup where they were met took 20 to 40 ps of
   setup on the new wires.
 
-The tile pins' own hold needs (73 to 79 ps at ``scan_in`` and ``adc_data``
+After the changes, ``make hold-buffers`` on the global route of run
+``top-rebuffer`` counts 1,371 hold buffers in all (6,750 before), by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before
+     - After
+   * - scan paths
+     - 2,295
+     - 641
+   * - converter feed-throughs to the tile pins
+     - 723
+     - 273
+   * - spine registers and SRAM pins
+     - 2,252
+     - 163
+   * - sample buffers and output gather
+     - 1,168
+     - 46
+   * - clock-domain crossings
+     - 48
+     - 56
+   * - sequence event path
+     - 27
+     - 39
+   * - other
+     - 237
+     - 153
+
+Of the 641 left on scan paths, 535 sit between the ``scan_in`` ports and
+the tiles' ``scan_in`` pins. The tile pins' own hold needs (73 to 79 ps at ``scan_in`` and ``adc_data``
 at FF) are left, because the port budgets and the 8 ps hold uncertainty
 stay as specified.
 
