@@ -116,6 +116,8 @@ def merge_registers(sources, out, args):
     netlist = path.read_text()
     pattern = re.compile(args.pattern)
     matches = [m for m in INSTANCE.finditer(netlist) if pattern.search(plain(m.group(2)))]
+    # the clones' parity inverters share the registers' names, and stay as they are
+    matches = [m for m in matches if {"Q", "QN"} & set(dict(PIN.findall(m.group(3))))]
     if len(matches) < 2:
         raise SystemExit(f"fewer than two registers match {args.pattern}")
     outputs = []
