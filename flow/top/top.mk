@@ -96,7 +96,10 @@ $(TOP)/7_cts.sum $(TOP)/8_groute.sum $(TOP)/9_droute.sum $(TOP)/10_finish.sum: $
 # Hold aims 4 ps higher, because flat timing read the hold from the tiles'
 # word port into the sample buffers 1.3 ps worse than the tiles' views did
 # (-1.0 against +0.3 ps at FF), from the derate on the tiles' own trees.
-TOP_ECO_SETUP_MARGIN ?= 0
+# Setup aims 10 ps higher, because sign-off read the register read path
+# from u_regs.group_hop to u_regs.centre_read_result 6.8 ps worse than the
+# flow's own extraction (-6.0 against +0.8 ps at SS).
+TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 4
 
 $(TOP)/11_eco.sum: $(TOP)/10_finish.odb FORCE
