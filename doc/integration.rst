@@ -165,14 +165,14 @@ port registers to match it.
      - SS
      - FF
    * - mean insertion delay of ``clk`` at the block's registers
-     - 511.0 ps
-     - 319.4 ps
+     - 518.5 ps
+     - 322.9 ps
    * - mean insertion delay of ``aclk``
-     - 517.4 ps
-     - 321.4 ps
+     - 522.9 ps
+     - 323.3 ps
    * - lead of ``aclk_out`` over the AXI4-Lite port registers
-     - 30.5 ps
-     - 19.4 ps
+     - 27.5 ps
+     - 17.0 ps
    * - clock latency inside a tile, from its pin
      - 209 ps
      - 121 ps
@@ -181,7 +181,7 @@ port registers to match it.
 ``aclk`` tree. The AXI4-Lite master must run on it, and its own clock tree
 may take at most the lead above, or its paths into the block lose what the
 tree takes beyond it. The figures come from the routed block of run
-``top-routed`` and rest on the SRAM's typical-only timing view, so they are
+``release`` and rest on the SRAM's typical-only timing view, so they are
 estimates.
 
 Port budgets
@@ -191,7 +191,7 @@ The block's constraints (``drx_top_func.sdc`` and ``drx_top_shift.sdc`` in
 the hand-off folder) give each port the share of the period that lies
 outside the block. Each budget counts from the mean clock arrival at the
 block's registers, and every port register sits within 30 ps of its clock's
-mean arrival (at most 17.0 ps in run ``top-routed``). Each input is assumed
+mean arrival (at most 12.6 ps in run ``release``). Each input is assumed
 driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF.
 
 .. list-table::

@@ -11,33 +11,42 @@ tile it serves 64 coils.
 
 ![Routed drx_top](doc/images/drx_top.png)
 
-The design is **not signed off**. See Status below.
+`drx_tile` has passed sign-off (SIGNOFF PASS, whole run and release run).
+`drx_top` is **not signed off** yet, and release 1.0 is not signed off. See
+Status below.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +31.2 ps, top +16.1 ps (sign-off slack check); the clean CI build routes at +27.0 and +9.4 ps in the flow's own timing | `first-signoff`, CI of `7b22bc0` |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +8.3 ps, top +4.8 ps (sign-off) | `first-signoff` |
-| flat timing across the hierarchy | >= 0 | +4.0 ps setup at SS, +2.0 ps hold at FF | `make flat-timing` on `top-routed` |
-| cells a tile | planned 18,000 | 25,787 at synthesis with one lane (two lanes: 51,681) | `first-synthesis`, `tile-one-lane` |
-| tile utilization | 68% | 68.0% at the floorplan, 72.4% routed | floorplan check, `tile-handoff` |
+| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +27.1 ps, top -6.0 ps in the whole run of `a3474a8`; +4.9 ps in the slack check of `64a60a6` (sign-off) | `release` |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.8 ps, top +3.9 ps (sign-off) | `release` |
+| flat timing across the hierarchy, both modes | >= 0 | +12.8 ps setup at SS, +1.2 ps hold at FF, both modes (`64a60a6`) | `make flat-timing`, `release` |
+| outline, tile | at most 7,700 um2 | 61.938 x 124.200 um, 7,692.7 um2 | `release` |
+| outline, block | at most 204,600 um2 | 1,107.810 x 184.680 um, 204,590.4 um2 | `release` |
+| cells, block | estimate 320,000 | 459,782 placed (16 x 26,829 + 30,518), 497,749 routed | `top-release-candidate`, `make slvt` |
+| cells a tile | planned 18,000 | 25,787 synthesized, 28,698 routed, with one lane | `release` |
+| tile utilization | 68% | 68.0% at the floorplan, 72.6% routed | `release` |
 | channels between tiles | at most 10 um | 7.6 um | floorplan check |
-| scan chains | at most 500 flops | tile 32 of 222 to 311, top 24 of 361 to 368 | `tile-handoff`, `top-placed` |
-| event latency | at most 7 cycles | 7 | bench `strobe_slots` |
-| sample latency | at most 23 cycles | 22 | bench `gate_ratio` |
-| input rate a coil | 375 MS/s | 375.0 | bench `workload` |
-| output rate a coil | 5 MS/s | 5.0 | bench `workload` |
-| lost words at the shortest dwell | 0 | 0 | bench `workload` |
-| port-register skew | within 30 ps of the mean | at most 17.0 ps | `make port-skew` on `top-routed` |
-| broadcast loads | at most 32 | up to 38 on 15 tile registers; the clone step that mends them is not yet in the flow, pending | `make loads` |
+| scan chains | at most 500 flops | tile 32 of 230 to 306, top 24 chains of its own (536 with the tiles' chains) of up to 392 | `release` |
+| event latency | at most 7 cycles | 7 | bench `strobe_slots`, `release` |
+| sample latency | at most 23 cycles | 22 | bench `gate_ratio`, `release` |
+| input rate a coil | 375 MS/s | 375.0 | bench `workload`, `release` |
+| output rate a coil | 5 MS/s | 5.0 | bench `workload`, `release` |
+| lost words at the shortest dwell | 0 | 0 | bench `workload`, `release` |
+| mutants caught | 85% of 30, 70% of 20 | tile 90% and 90%, top 93% and 80% | `release` |
+| port-register skew | within 30 ps of the mean | at most 12.6 ps; `aclk_out` leads by 27.5 ps at SS, 17.0 ps at FF | `make port-skew` |
+| broadcast loads | at most 32 | at most 32, with 246 register clones | `make loads` |
 | SLVT share | at most 28% | 0% (LVT only) | `make slvt` |
-| IR drop | 1% tile, 2% top | passed at both levels | `first-signoff` |
-| DRC, LVS | no error beyond a stock block's | passed at both levels | `first-signoff` |
+| IR drop | 1% tile, 2% top | tile 0.67%, top 1.84% | `release` |
+| power on the sustained workload | reported | tile 17.8 mW, top 384 mW for the block (tiles counted at 0 mW in the top's figure) | `release` |
+| DRC, LVS | no error beyond a stock block's | passed at both levels | `release` |
 
-Figures come from commit `7b22bc0` and the runs named in `runs/runs.csv`;
-timing that touches the SRAMs rests on their typical-only view and is an
-estimate.
+Figures come from commit `a3474a8` and the runs named in `runs/runs.csv`.
+Run `release` is the clean `make signoff` of that commit
+(`runs/2026-12-23-whole-signoff.rst`); the figures marked `64a60a6` come
+from the slack check and the own checks on the build of that commit. Timing that touches the SRAMs rests on
+their typical-only view and is an estimate.
 
 ## Status
 
@@ -46,21 +55,38 @@ a report, a review or a failing test.
 
 Closed:
 - specification, interface specification, integration notes, design review
-  table, reference model, full RTL of both levels, self-checking testbench
-  (11 runs) with coverage and mutants passing at both levels
-- both levels from synthesis to GDS and hand-off views, with a first whole
-  sign-off run of each (see `runs/2026-12-23-first-signoff.rst`)
+  table, verification plan, reference model, full RTL of both levels,
+  self-checking testbench (11 runs) with coverage and mutants passing at
+  both levels
+- both levels from synthesis to GDS and hand-off views, with register
+  clones at placement proved by equivalence, and the whole sign-off of
+  each level with `--record` (`runs/signoff.csv`)
 - the project's own checks: floorplan and scan targets, four-state reset,
   scan shift, flat timing, loads and clones, port-register skew, SLVT share,
+  hold buffers by class, timing views against the routed layouts,
   equivalence
 
-Open (each in `signoff/pending`):
-- a top built on tile views with clones routed at -5.3 ps on the
-  coefficient broadcast across the spine (run `ci-trial-top`)
-- the clone step is kept out of placement until equivalence proves a cloned
-  tile, so 15 tile registers still drive up to 38 loads
-- no whole run with `--record` on the final layouts yet, so `record` and the
-  top's `levels` are open, and the design is not signed off
+Open:
+- `drx_top` has not passed a whole sign-off run. The clean run of `a3474a8`
+  failed `slack` alone, at -6.0 ps on one endpoint
+  (`u_regs.group_hop[98]` to `u_regs.centre_read_result[2]`); with the
+  ECO's setup aim of 10 ps, sign-off's slack check passes at +4.9 ps on the
+  build of `64a60a6`, but the whole run of that commit has not been made.
+- Release 1.0 is not signed off: the top's release run has not run, so
+  `make signoff SIGNOFF_RELEASE=1` from a clean checkout is still to do.
+- The fixed draw of mutants passes at both levels, but a second draw of the
+  tile caught 24 of 30, and two of its survivors need a better test
+  (see the verification plan, Known weaknesses).
+- Timing that touches the SRAMs rests on their typical-only view.
+
+## Building and handing off
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model self-checks, bad-input cases of the checks, sign-off's function checks, both levels to the routed layout, flow gate, early checks, floorplan check, equivalence |
+| `make signoff` | from an empty build: both levels to GDS and views, the whole sign-off of each level, every own check, equivalence and the hand-off; `SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` adds the release runs |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode of both levels, with the clone report, the power figures and the views check, in `build/handoff/` |
+| `make finish-tile`, `make finish-top` | one level to its final layout, rerunning only the stages whose inputs changed |
 
 ## Using the repository
 
