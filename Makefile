@@ -89,7 +89,7 @@ ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 
 $(TILE)/11_eco.sum: $(TILE)/10_finish.odb FORCE
-	$(call stamp,$@,$(TILE)/final.odb $(TILE)/final.spef flow/tile/11_eco.tcl $(wildcard flow/common/*.tcl) $(TILE_SDC),$(PNR_VERSION) $(TILE_VT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call stamp,$@,$(TILE)/10_finish.odb flow/tile/11_eco.tcl $(wildcard flow/common/*.tcl) $(TILE_SDC),$(PNR_VERSION) $(TILE_VT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(TILE)/11_eco.done: $(TILE)/11_eco.sum
 	@echo "stage 11_eco, log in $(TILE)/logs/11_eco.log"

@@ -63,3 +63,10 @@ The three own checks that failed were mended in commit ``9806434``:
 ``runs/signoff.csv`` holds the figures of this run. The sign-off of the top
 on the build of ``64a60a6`` as a whole, and the top's release run, have not
 been run yet.
+
+The run also showed that the top's ECO ran a second time in the hand-off
+item, on its own repaired files, because its stamp followed the final files
+that it rewrites; it repaired two more nets, so the hand-off views of that
+run do not come from the signed-off layout. The ECO's stamp now follows
+the finish stage's database (commit after ``64a60a6``), and a second make
+runs nothing.

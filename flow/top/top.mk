@@ -92,7 +92,9 @@ $(eval $(call layout_stage,$(TOP),flow/top,10_finish,9_droute.odb,$(TOP_LATE_SCR
 $(TOP)/7_cts.sum $(TOP)/8_groute.sum $(TOP)/9_droute.sum $(TOP)/10_finish.sum: $(TOP_CORNER_LIBS)
 
 # The ECO runs on the finished top and rewrites its final files only where
-# setup, hold or a limit is missed. The margins raise its aims above 0 ps.
+# setup, hold or a limit is missed. Its stamp follows the finish stage's
+# database, which the ECO leaves alone, so that a later make does not repair
+# the repaired files again. The margins raise its aims above 0 ps.
 # Hold aims 4 ps higher, because flat timing read the hold from the tiles'
 # word port into the sample buffers 1.3 ps worse than the tiles' views did
 # (-1.0 against +0.3 ps at FF), from the derate on the tiles' own trees.
@@ -103,7 +105,7 @@ TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 4
 
 $(TOP)/11_eco.sum: $(TOP)/10_finish.odb FORCE
-	$(call stamp,$@,$(TOP)/final.odb $(TOP)/final.spef flow/top/11_eco.tcl $(TOP_LATE_SCRIPTS) $(wildcard flow/common/*.tcl) $(TOP_SDC),$(PNR_VERSION) $(TOP_VT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS))
+	$(call stamp,$@,$(TOP)/10_finish.odb flow/top/11_eco.tcl $(TOP_LATE_SCRIPTS) $(wildcard flow/common/*.tcl) $(TOP_SDC),$(PNR_VERSION) $(TOP_VT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS))
 
 $(TOP)/11_eco.done: $(TOP)/11_eco.sum
 	@echo "stage 11_eco, log in $(TOP)/logs/11_eco.log"
