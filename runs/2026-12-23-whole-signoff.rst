@@ -70,3 +70,19 @@ that it rewrites; it repaired two more nets, so the hand-off views of that
 run do not come from the signed-off layout. The ECO's stamp now follows
 the finish stage's database (commit after ``64a60a6``), and a second make
 runs nothing.
+
+Second run
+----------
+
+The same command ran again on a clean clone of commit ``64a60a6``, without
+the release runs. Both whole runs passed:
+
+.. code-block:: text
+
+   signoff-drx_tile     PASS   SIGNOFF PASS drx_tile: 27 passed
+   signoff-drx_top      PASS   SIGNOFF PASS drx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     figures: setup_slack_ns=0.004871 hold_slack_ns=0.003911 power_mw=383.98
+
+``runs/signoff.csv`` now holds the figures of this run. The own checks and
+the hand-off of this run had not ended when it was recorded; they run on a
+layout that the ECO had repaired a second time, as described above.

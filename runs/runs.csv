@@ -52,3 +52,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-23,top-release-candidate,drx_top,11_eco,+0.8,0,+4.2,0,0,-,-,8931,ECO times AXI4-Lite ports from clk too; flat timing +0.8 setup SS / +1.2 hold FF
 2026-12-23,release,drx_top,signoff,-6.0,-6.0,+3.9,0,0,-,38580,8931,clean make signoff of a3474a8; tile SIGNOFF PASS and release PASS; top failed slack on one endpoint
 2026-12-23,top-eco-setup-aim,drx_top,11_eco,+5.2,0,+3.8,0,0,-,-,8931,ECO aims 10 ps setup; sign-off slack +4.9/+3.9 ps; flat +12.8/+1.2 ps
+2026-12-23,release-2,drx_top,signoff,+4.9,0,+3.9,0,0,-,-,8931,clean make signoff of 64a60a6; SIGNOFF PASS at both levels

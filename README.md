@@ -11,16 +11,17 @@ tile it serves 64 coils.
 
 ![Routed drx_top](doc/images/drx_top.png)
 
-`drx_tile` has passed sign-off (SIGNOFF PASS, whole run and release run).
-`drx_top` is **not signed off** yet, and release 1.0 is not signed off. See
-Status below.
+Both levels have passed sign-off: `drx_tile` and `drx_top` each gave
+SIGNOFF PASS in the whole run of a clean `make signoff` of commit
+`64a60a6`. Release 1.0 is **not signed off**, because the top's release run
+has not been made. See Status below.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +27.1 ps, top -6.0 ps in the whole run of `a3474a8`; +4.9 ps in the slack check of `64a60a6` (sign-off) | `release` |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +8.8 ps, top +3.9 ps (sign-off) | `release` |
+| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +27.1 ps, top +4.9 ps (sign-off, whole run of `64a60a6`; -6.0 ps in that of `a3474a8`) | `release-2` |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.8 ps, top +3.9 ps (sign-off) | `release-2` |
 | flat timing across the hierarchy, both modes | >= 0 | +12.8 ps setup at SS, +1.2 ps hold at FF, both modes (`64a60a6`) | `make flat-timing`, `release` |
 | outline, tile | at most 7,700 um2 | 61.938 x 124.200 um, 7,692.7 um2 | `release` |
 | outline, block | at most 204,600 um2 | 1,107.810 x 184.680 um, 204,590.4 um2 | `release` |
@@ -42,10 +43,9 @@ Status below.
 | power on the sustained workload | reported | tile 17.8 mW, top 384 mW for the block (tiles counted at 0 mW in the top's figure) | `release` |
 | DRC, LVS | no error beyond a stock block's | passed at both levels | `release` |
 
-Figures come from commit `a3474a8` and the runs named in `runs/runs.csv`.
-Run `release` is the clean `make signoff` of that commit
-(`runs/2026-12-23-whole-signoff.rst`); the figures marked `64a60a6` come
-from the slack check and the own checks on the build of that commit. Timing that touches the SRAMs rests on
+Figures come from the clean `make signoff` runs of commits `a3474a8`
+(`release`) and `64a60a6` (`release-2`), recorded in
+`runs/2026-12-23-whole-signoff.rst`, and the runs named in `runs/runs.csv`. Timing that touches the SRAMs rests on
 their typical-only view and is an estimate.
 
 ## Status
@@ -67,13 +67,11 @@ Closed:
   equivalence
 
 Open:
-- `drx_top` has not passed a whole sign-off run. The clean run of `a3474a8`
-  failed `slack` alone, at -6.0 ps on one endpoint
-  (`u_regs.group_hop[98]` to `u_regs.centre_read_result[2]`); with the
-  ECO's setup aim of 10 ps, sign-off's slack check passes at +4.9 ps on the
-  build of `64a60a6`, but the whole run of that commit has not been made.
-- Release 1.0 is not signed off: the top's release run has not run, so
-  `make signoff SIGNOFF_RELEASE=1` from a clean checkout is still to do.
+- Release 1.0 is not signed off: the top's release run has not been made,
+  so `make signoff SIGNOFF_RELEASE=1` from a clean checkout of the last
+  commit, with the hand-off, is still to do. The own checks that ran after
+  the top's sign-off in the run of `64a60a6` read a layout that the hand-off
+  and check items had repaired again (the ECO's stamp, mended in `02b729d`).
 - The fixed draw of mutants passes at both levels, but a second draw of the
   tile caught 24 of 30, and two of its survivors need a better test
   (see the verification plan, Known weaknesses).
