@@ -30,7 +30,8 @@ Run these commands from the repository root.
    * - ``python3 -m pytest model``
      - the same checks, where pytest is installed
    * - ``python3 model/gen_cases.py``
-     - writes the coefficient sets and unit vectors into ``tests/cases/``
+     - writes the coefficient sets, unit vectors and CIC rounding cases into
+       ``tests/cases/``
    * - ``python3 model/gen_cases.py --check``
      - reports files in ``tests/cases/`` that no longer match the model
    * - ``python3 model/coefficients.py --rate R --report``

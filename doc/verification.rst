@@ -5,9 +5,12 @@ Verification plan
 self-checking testbench, ``drx_tb``. It holds the block as ``dut``, drives the
 converter inputs, the sequence event port and AXI4-Lite like a scanner would,
 and checks every output word against a model of its own that follows the
-specification bit for bit. The tile has no testbench of its own. It is tested
-where it stands, as ``dut.g_tile[0].u_tile`` and its fifteen copies, so every
-tile input that you see in the tables below is driven by the top's RTL.
+specification bit for bit. The tile is tested where it stands, as
+``dut.g_tile[0].u_tile`` and its fifteen copies, so every tile input that you
+see in the tables below is driven by the top's RTL. The top replaces bits 15:0
+of every tile word before the output stream, so a second, small testbench,
+``drx_tile_tb``, holds one tile as ``dut`` and checks its word port (see Tile
+word port below).
 
 How the testbench checks
 ------------------------
@@ -42,8 +45,10 @@ Beside the data path, every run checks these rules at the ports:
 Runs
 ----
 
-A run is chosen with ``+test=NAME``. The whole set takes about 9 s in
-Verilator, and each run passes when its last line is ``BENCH PASS``.
+A run is chosen with ``+test=NAME``, and each run passes when its last line
+is ``BENCH PASS``. In the tile's bench check on this commit the eleven runs
+took 15.8 s together in Verilator, on a machine shared with other work, and
+``vectors`` took 1.5 s of it (14.3 s and 1.0 s on the previous bench).
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +102,38 @@ Verilator, and each run passes when its last line is ``BENCH PASS``.
        cycle of a write and of a read between the clocks
      - the first access after each reset
    * - ``vectors``
-     - the reference model's unit vectors, then its unit-gain coefficient sets
-       through the block
-     - agreement of the two models, unit gain at R = 8 and R = 64
+     - the reference model's unit vectors, then its CIC rounding cases at
+       R = 14 and R = 60, then its unit-gain coefficient sets through the
+       block
+     - agreement of the two models, round half to even at the CIC's exact
+       ties and at ties that one bit below the rounding bit breaks, unit gain
+       at R = 8 and R = 64
+
+The rounding cases in ``tests/cases/cic_ties.hex`` give every coil a constant
+sample and an NCO angle, with the frequency at zero, so that each settled CIC
+output is a rounding case that the reference model chose: an exact tie with
+an even or an odd quotient, or a tie but for one set bit between bit 9 and the
+rounding bit. Each lane of a tile meets every case on both rails, in one tile
+or another. For these readouts the testbench loads a coefficient set whose
+output is eight times the newest CIC output, so that a CIC output one step off
+changes the word. After each readout the newest CIC output of every coil and
+rail in the testbench's model must equal the one in the file, and the run
+fails if a readout meets no tie.
+
+Tile word port
+--------------
+
+``drx_tile_tb`` drives one tile at its own ports as the top would: converter
+samples in frames of four coils, a readout at R = 8 with an instant in every
+sixth period, and the eight taps of each instant ahead of its ``rsm_valid``.
+``word_ready`` is low a quarter of the time, and never for more than eight
+cycles. Its one run, ``word_port``, passes when:
+
+- every word offered has bits 15:12 and 8:0 at zero,
+- bits 11:9 of each word taken hold ``4*L + c``, with lane 0's word of a coil
+  ahead of lane 1's and the coils in order,
+- ``word_valid`` and ``word_data`` hold until the word is taken,
+- each instant gives four words a lane and no more.
 
 Running the testbench
 ---------------------
@@ -109,6 +143,14 @@ Sign-off builds the testbench in Verilator and runs all eleven runs:
 .. code-block:: text
 
    signoff run signoff/drx_top.toml --only design,bench --out build/signoff/bench_top
+
+``drx_tile_tb`` is an extra bench of ``drx_tile`` in its sign-off
+configuration. Sign-off runs it in the coverage and mutants checks only, and
+not at a release:
+
+.. code-block:: text
+
+   signoff run signoff/drx_tile.toml --only coverage,mutants --out build/signoff/mutants_tile
 
 The testbench also runs in the simulator, in four states. There every
 register of the block starts from a random two-state value, so that no check
@@ -120,22 +162,26 @@ Mutants
 Sign-off's ``mutants`` check changes one bit of one operator, condition,
 constant or register of the RTL at a time, and the testbench must fail on
 it. The draw depends on the text of each expression, so it stays the same
-from run to run while the RTL is unchanged. The last runs gave:
+from run to run while the RTL is unchanged. ``--seed N`` gives another draw.
+The draws on this commit's bench gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Draw
      - All modules
      - Control logic
-   * - ``drx_tile``
+   * - ``drx_tile``, default
      - 27 of 30
      - 18 of 20
-   * - ``drx_top``
+   * - ``drx_tile``, ``--seed 2``
+     - 26 of 30
+     - 16 of 20 (1 more proved equivalent)
+   * - ``drx_top``, default
      - 28 of 30 (2 more proved equivalent)
      - 16 of 20
 
-Every survivor of these draws is a mutant that no input at the block's
+Every survivor of the default draws is a mutant that no input at the block's
 ports can make visible, within the programming rules and reset lengths of
 the specification. Sign-off's own proof does not decide them on a design of
 this size. The table gives the reason for each. Offsets are in cycles after
@@ -210,17 +256,73 @@ this size. The table gives the reason for each. Offsets are in cycles after
 Known weaknesses
 ----------------
 
-Another draw of the tile's mutants (``--seed 2``, run once by hand) caught
-24 of 30, below the bar of 85%, and 16 of 20. Two of its survivors are not
-shown to be invisible and need a better test:
+On the previous bench the draw with ``--seed 2`` caught 24 of 30 of the
+tile's mutants, below the bar of 85%, and 16 of 20. Two of its survivors were
+visible in principle, and the draw with ``--seed 2`` on this commit's bench
+catches both:
 
-- ``drx_cic.sv``, line 162: the loss mask that decides rounding ties of the
-  I rail. No run makes an exact tie at the rounding step.
-- ``drx_word_port.sv``, line 55: bit 15 of ``word_data`` inverted. Whether
-  the top overwrites that bit before the output stream has not been
-  checked.
+- ``drx_cic.sv``, line 162: bit 2 of the constant 4 inverted in the loss mask
+  of the I rail, so that bit 13 of the comb output counts as lost at R = 9
+  to 16, where it is not. At R = 14 it is the rounding bit, so an exact tie
+  with an even quotient rounds up. Run ``vectors`` meets such ties in its
+  rounding cases and fails at the first word (I of 9608 for 9600).
+- ``drx_word_port.sv``, line 55: bit 15 of ``word_data`` inverted. The top
+  replaces bits 15:0 of every tile word, so no port of ``drx_top`` shows it.
+  ``drx_tile_tb`` fails at the first word offered.
 
-The rest of that draw changes reset, test-mode or queue logic of the kinds
-listed above. The simulator runs the bench from a random start state only
+``drx_tile_tb`` does not count at a release, and the design's own bench
+alone catches 25 of 30 of this draw. The other survivors of the draw are
+these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Mutant
+     - Change
+     - Why no port can see it
+   * - 1
+     - resampler, coil 2: bit 1 of the queue flags is kept only when entry 1
+       loads
+     - Entry 1 holds an output only while entries 2 to 4 are full, and
+       coil 2 queues at most three outputs (see top 24).
+   * - 4
+     - resampler, coil 1: clock of queue entry 1 inverted at its gate
+     - Entry 1 then takes the word of entry 0 at the falling edge of ``clk``,
+       half a cycle early. A word is lost only if entry 1 passes its old word
+       on in the same cycle, which needs two outputs of the coil one cycle
+       apart. They come ``4R`` cycles apart.
+   * - 17
+     - tile, ``rsm_valid`` input register without reset
+     - ``rsm_valid`` comes from the sequence timing unit, which the same
+       core reset holds idle, so the register follows a low input through
+       the tile reset. A pulse already on its way when the reset starts
+       reaches a lane that is held in reset itself.
+   * - 22, 108
+     - resampler, coil 1: entry 3 loads from entry 2 even when it is full and
+       staying
+     - Coil 1 is frozen until 65 and its outputs come at 12 and 44 at the
+       most, so its queue holds at most two outputs, in entries 3 and 4.
+       Entry 2 holds an output only in the cycle in which it passes, and
+       entry 3 is then empty.
+   * - 95
+     - tile, ``test_mode`` stuck at 0 in the test enable of the CIC's clock
+       gates
+     - It changes the gates only while ``test_mode`` is high and ``scan_en``
+       low, which is the capture cycle of a scan test. The functional
+       testbenches hold ``test_mode`` low.
+   * - 105
+     - CIC, tick delay, output window and coil count without reset
+     - The lane's tick is low for the whole reset, so these registers are
+       empty 14 cycles into it, well inside the minimum length of 32.
+   * - 109
+     - lane, shifter copies not loaded in reset
+     - As for top 2 and top 91.
+
+At the top's level a mutant changes one tile, and each tile's lane meets only
+four of the rounding cases at each rate, two on each rail. A loss-mask mutant
+of the top's draw is caught only if its case falls on that tile.
+
+The simulator runs the bench from a random start state only
 through a script outside the repository; the project's make targets run it
 in Verilator through the sign-off.

@@ -108,6 +108,30 @@ def replay_cic(rows):
     raise AssertionError("CIC vectors end without an end line")
 
 
+def replay_ties(rows):
+    """Each coil line gives the settled CIC outputs of its sample and angle, and
+    every block meets each rounding case on both rails."""
+    row = 1
+    for _ in range(rows[0]):
+        rate = rows[row] & 0xFF
+        shift = model.cic_shift(rate)
+        assert (rows[row] >> 8) & 0xFF == shift
+        kinds = set()
+        for coil in range(gen_cases.TIE_COILS):
+            word = rows[row + 1 + coil]
+            mixer = model.cordic(model.to_signed(word >> 60, 16), (word >> 40) & 0xFFFFF)
+            for rail, value in enumerate(mixer):
+                frames = np.full((1, 6 * rate), value, dtype=np.int64)
+                output = int(model.cic_outputs(frames, 0, rate, 6)[0, -1])
+                expected = model.to_signed(word >> (20 - 20 * rail), 20)
+                assert output == expected, f"R = {rate}, coil {coil}, rail {rail}: {output}, file has {expected}"
+                kinds.add((gen_cases.tie_kind(value * rate ** 4, shift), rail))
+        wanted = 2 * (shift - 8)
+        assert len(kinds - {(None, 0), (None, 1)}) == wanted, f"R = {rate}: {len(kinds)} kinds of tie"
+        row += 1 + gen_cases.TIE_COILS
+    return row - 1
+
+
 def replay_farrow(rows):
     for case in range(rows[0]):
         record = rows[1 + 9 * case:10 + 9 * case]
@@ -512,8 +536,9 @@ def test_vector_files_replay():
     replay_cordic(read_hex("cordic_vectors.hex"))
     outputs = replay_cic(read_hex("cic_vectors.hex"))
     replay_farrow(read_hex("farrow_vectors.hex"))
+    ties = replay_ties(read_hex("cic_ties.hex"))
     assert read_hex("cordic_vectors.hex")[0] == gen_cases.CORDIC_VECTORS
-    print(f"    {outputs} CIC outputs replayed")
+    print(f"    {outputs} CIC outputs and {ties} lines of rounding cases replayed")
 
 
 # Negative controls
@@ -551,6 +576,9 @@ def test_checks_reject_wrong_inputs():
     rows = read_hex("farrow_vectors.hex")
     rows[9 * 30 + 9] ^= 1
     expect_failure(replay_farrow, rows)
+    rows = read_hex("cic_ties.hex")
+    rows[2 + gen_cases.TIE_COILS + 7] ^= 1 << 20
+    expect_failure(replay_ties, rows)
 
 
 def main():

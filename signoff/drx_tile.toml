@@ -56,3 +56,10 @@ reason = "the lanes use s(R) - 10, which lies in 0 to 12, so the subtraction mod
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# The top replaces bits 15:0 of every tile word, so only a bench at the
+# tile's own ports sees the bits that its word port must hold at zero.
+[[extra_bench]]
+top = "drx_tile_tb"
+files = ["tb/drx_tile_tb.sv"]
+plusargs = ["+test=word_port"]

@@ -23,6 +23,8 @@ package drx_bench_pkg;
   int unsigned count_horner_sat;
   int unsigned count_output_sat;
   int unsigned count_cic_sat;
+  int unsigned count_cic_tie;
+  int unsigned count_cic_near;
 
   // Rounding and saturation
 
@@ -129,6 +131,17 @@ package drx_bench_pkg;
   // CIC output of one rail from its combed value
   function automatic int cic_output(longint combed, int shift);
     longint rounded;
+    longint below;
+    longint half;
+
+    // count exact ties, and ties that only bits above the low nine break
+    below = combed & ((64'sd1 <<< shift) - 1);
+    half = 64'sd1 <<< (shift - 1);
+    if (below == half)
+      count_cic_tie++;
+    else if (below > half && below[8:0] == 0)
+      count_cic_near++;
+
     rounded = rhe(wrap(combed, 42), shift);
     if (saturates(rounded, 20))
       count_cic_sat++;

@@ -228,6 +228,8 @@ module drx_tb;
   int noise_amplitude [MAX_COILS];
   bit [31:0] noise_state [MAX_COILS];
   bit square [MAX_COILS];
+  bit level_on [MAX_COILS];
+  int level [MAX_COILS];
   bit [31:0] random_state = 32'h1234_5678;
   bit [31:0] payload_state = 32'h3C6E_F372;
   int ready_low_percent = 0;
@@ -465,6 +467,8 @@ module drx_tb;
     int value;
     int noise;
     bit [31:0] state;
+    if (level_on[coil])
+      return level[coil];
     value = (tone_amplitude[coil] * sine[tone_phase[coil][31:22]]) >>> 15;
     if (square[coil])
       value = sine[tone_phase[coil][31:22]] >= 0 ? 32767 : -32768;
@@ -1116,12 +1120,14 @@ module drx_tb;
 
   localparam int SET_SATURATE = 8;
   localparam int SET_FILE = 16;
+  localparam int SET_PASS = 32;
   localparam bit [31:0] STEP_FAST = 32'h012C_0000;   // 9.375, 5 MS/s at R = 8
   localparam bit [31:0] STEP_SLOW = 32'h0028_0000;   // 1.25 at R = 64
   localparam bit [31:0] STEP_NEAR = 32'h0140_0100;   // 10 and a little, branch 0 only
 
   bit [63:0] file_sets [3][256];
   bit file_sets_read = 0;
+  bit [75:0] tie_rows [0:259];
 
   function automatic bit [15:0] nco_address(int coil, int word);
     return ADDR_NCO + 16'(16 * coil + 4 * word);
@@ -1132,11 +1138,14 @@ module drx_tb;
   endfunction
 
   // Coefficient words: random sets of moderate size, a set that saturates
-  // the Horner steps, and the reference model's unit-gain sets
+  // the Horner steps, the reference model's unit-gain sets, and a set whose
+  // output is eight times the newest CIC output
   function automatic bit [63:0] coefficient(int set, int address);
     bit [63:0] value;
     bit [31:0] bits;
     int term_value;
+    if (set == SET_PASS)
+      return address % TAPS == 0 ? 64'h4000 : 64'h0;
     if (set >= SET_FILE)
       return file_sets[set - SET_FILE][address];
     for (int term = 0; term < 4; term++) begin
@@ -1166,7 +1175,7 @@ module drx_tb;
   task automatic load_branches(input int set, input bit [31:0] branches);
     bit [63:0] value;
     int address;
-    if (set >= SET_FILE && !file_sets_read)
+    if (set >= SET_FILE && set < SET_PASS && !file_sets_read)
       fail($sformatf("bench: coefficient set %0d is used before its file is read", set));
     for (int branch = 0; branch < 32; branch++) begin
       if (!branches[branch])
@@ -2357,6 +2366,21 @@ module drx_tb;
     end
     note($sformatf("%0d CIC outputs agree", outputs));
 
+    // CIC rounding cases
+    foreach (tie_rows[index])
+      tie_rows[index] = '1;
+    $readmemh("tests/cases/cic_ties.hex", tie_rows);
+    count = int'(tie_rows[0]);
+    if (count < 1 || 1 + count * 129 > 260)
+      fail("CIC rounding cases missing");
+    for (int block = 0; block < count; block++) begin
+      rate = int'(tie_rows[1 + 129 * block][7:0]);
+      if (rate < 8 || rate > 64 || int'(tie_rows[1 + 129 * block][15:8]) != cic_shift(rate))
+        fail($sformatf("CIC rounding cases: block %0d gives R = %0d and s = %0d", block, rate,
+                       tie_rows[1 + 129 * block][15:8]));
+    end
+    note($sformatf("%0d blocks of CIC rounding cases read", count));
+
     // Farrow
     foreach (farrow_lines[index])
       farrow_lines[index] = '1;
@@ -2415,12 +2439,75 @@ module drx_tb;
       fail("a unit-gain coefficient set does not give unit gain");
   endtask
 
+  // Rounding ties of the CIC: each coil holds a constant sample and NCO
+  // angle from the reference model's cases, so that every CIC output meets
+  // the case that the model designed for it, and the pass set puts eight
+  // times the newest CIC output into each word. After each readout the CIC
+  // outputs of this bench's model must equal the reference model's.
+  task automatic run_ties();
+    int blocks;
+    int row;
+    int rate;
+    int base;
+    int value;
+    int expected;
+    int unsigned ties;
+    int unsigned near;
+    bit [31:0] step;
+    drx_model model;
+    blocks = int'(tie_rows[0]);
+    for (int block = 0; block < blocks; block++) begin
+      row = 1 + 129 * block;
+      rate = int'(tie_rows[row][7:0]);
+
+      // shortest integer step that the programming rules allow
+      step = 32'((75 + rate - 1) / rate) << 21;
+      for (int coil = 0; coil < COILS; coil++) begin
+        level_on[coil] = 1;
+        level[coil] = int'($signed(tie_rows[row + 1 + coil][75:60]));
+        write_reg(nco_address(coil, 1), {tie_rows[row + 1 + coil][59:40], 12'h000});
+      end
+      note($sformatf("R = %0d: constant samples and NCO angles of %0d coils set", rate, COILS));
+      load_branches(SET_PASS, branch_mask(step, 2));
+      configure(rate, step, 1);
+      pulse_strobe(0);
+      wait_cycles(40);
+      ties = count_cic_tie;
+      near = count_cic_near;
+      base = lead_model().issued;
+      raise_gate(0, 7'(7'h60 + block));
+      wait_issued(base + 2);
+      lower_gate();
+      wait_drain();
+
+      // the newest CIC output of every coil and rail against the reference model
+      model = lead_model();
+      for (int coil = 0; coil < COILS; coil++)
+        for (int rail = 0; rail < 2; rail++) begin
+          value = model.history[coil][rail][(model.history_count - 1) % HISTORY];
+          expected = int'($signed(tie_rows[row + 1 + coil][39 - 20 * rail -: 20]));
+          if (value != expected)
+            fail($sformatf("R = %0d, coil %0d, rail %0d: CIC output %0d, the reference model's %0d", rate, coil,
+                           rail, value, expected));
+        end
+      ties = count_cic_tie - ties;
+      near = count_cic_near - near;
+      note($sformatf("R = %0d: %0d exact ties and %0d ties broken below the rounding bit", rate, ties, near));
+      if (ties == 0 || near == 0)
+        fail($sformatf("bench: R = %0d meets no rounding tie", rate));
+    end
+    for (int coil = 0; coil < COILS; coil++)
+      level_on[coil] = 0;
+  endtask
+
   task automatic test_vectors();
     localparam int AMPLITUDE = 10000;
     int base;
-    watchdog_cycles = 16000;
+    int first;
+    watchdog_cycles = 20000;
     check_vectors();
     start_run();
+    run_ties();
     program_coils(0, COILS, 16);
     for (int coil = 0; coil < COILS; coil += 5)
       write_reg(nco_address(coil, 0), 32'h4000_0000 + 32'(coil * 'h1_0000));
@@ -2434,10 +2521,11 @@ module drx_tb;
     configure(8, STEP_FAST, 1);
     pulse_strobe(0);
     wait_cycles(40);
+    first = lead_model().issued;
     raise_gate(2, 7'h16);
     load_branches(SET_FILE + 1, branch_mask(STEP_SLOW, 2));
     configure(64, STEP_SLOW, 1);
-    wait_issued(3);
+    wait_issued(first + 3);
     lower_gate();
     wait_cycles(30);
     base = lead_model().issued;
@@ -2445,8 +2533,8 @@ module drx_tb;
     wait_issued(base + 2);
     lower_gate();
     wait_drain();
-    check_gain(0, 3, AMPLITUDE);
-    check_gain(3, 2, AMPLITUDE);
+    check_gain(first, 3, AMPLITUDE);
+    check_gain(base, 2, AMPLITUDE);
     finish_run();
   endtask
 
@@ -2467,6 +2555,8 @@ module drx_tb;
       noise_amplitude[coil] = 0;
       noise_state[coil] = 1;
       square[coil] = 0;
+      level_on[coil] = 0;
+      level[coil] = 0;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -72,9 +72,10 @@ Open:
   commit, with the hand-off, is still to do. The own checks that ran after
   the top's sign-off in the run of `64a60a6` read a layout that the hand-off
   and check items had repaired again (the ECO's stamp, mended in `02b729d`).
-- The fixed draw of mutants passes at both levels, but a second draw of the
-  tile caught 24 of 30, and two of its survivors need a better test
-  (see the verification plan, Known weaknesses).
+- The fixed draw of mutants passes at both levels. The tile's draw with
+  `--seed 2` catches 26 of 30 on this commit's bench, one of them only in the
+  tile's word-port bench, which does not count at a release (see the
+  verification plan, Known weaknesses).
 - Timing that touches the SRAMs rests on their typical-only view.
 
 ## Building and handing off
