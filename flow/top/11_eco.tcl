@@ -21,6 +21,27 @@ set_input_delay {*}$shift_reference -min -5 -add_delay [get_ports {axi_awvalid a
 set_output_delay {*}$shift_reference -min 0 -add_delay [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*]
   axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 
+# Find the top chains' scan outputs that have no hold buffer at their end
+# yet. The chains end on the top's own registers, whose clock runs on
+# another branch of the tree than the tiles' registers, most of the block's.
+# Flat timing counts the port budgets from the tile register nearest the
+# mean arrival, with the late derate on the tile's own tree and 3 ps of
+# common path, so a scan output driven straight from its flop through the
+# port buffer read -0.4 ps of hold at FF there and +38.7 ps at the top alone.
+set tile_master [[ord::get_db] findMaster drx_tile]
+set tile_chains [llength [lsearch -all -glob [lmap mterm [$tile_master getMTerms] { $mterm getName }] {scan_in\[*}]]
+set bare_tails {}
+for {set chain [expr {$tile_chains * [llength [instances_of drx_tile]]}]} {$chain < [llength [get_ports {scan_out[*]}]]} {incr chain} {
+  set port_net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]]
+  set port_buffer [get_cells -of_objects [lindex [get_pins -of_objects $port_net -filter "direction == output"] 0]]
+  set input [get_pins -of_objects $port_buffer -filter "direction == input"]
+  set driver [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]]
+  if {[get_property $driver ref_name] ne "HB3xp67_ASAP7_75t_L"} {
+    lappend bare_tails $input
+  }
+}
+puts "[llength $bare_tails] top chains end without a hold buffer"
+
 # The aims of the repair, 0 unless a run asks for more.
 set setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
 set hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
@@ -37,7 +58,7 @@ proc timing_state {} {
 lassign [timing_state] setup hold limits
 set before [format "setup %.1f ps at SS, hold %.1f ps at FF, %d broken limits" $setup $hold $limits]
 puts "routed top: $before"
-if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0 && ![llength $bare_tails]} {
   write_report 11_eco.txt [list "nothing to repair" $before]
   exit
 }
@@ -59,6 +80,9 @@ foreach inst [$block getInsts] {
 # Repair only what misses, on the extracted parasitics. A repair of limits
 # or setup where they were met took 20 to 40 ps of setup on the new wires.
 global_route -start_incremental
+foreach input $bare_tails {
+  insert_buffer -buffer_cell HB3xp67_ASAP7_75t_L -load_pins $input -buffer_name scan_tail -net_name scan_tail
+}
 if {$limits > 0} {
   repair_design
 }
@@ -129,9 +153,10 @@ set after [format "setup %.1f ps at SS, hold %.1f ps at FF, %d broken limits" $s
 puts "after the ECO: $after"
 
 # Go back to the routed files where the repair left the worse of setup and
-# hold no better, or broke a limit, because new wires can cost more than the
-# repair gained.
-if {min($setup, $hold) <= min($setup_before, $hold_before) || $limits > $limits_before} {
+# hold no better (worse, where it put in tail buffers), or broke a limit,
+# because new wires can cost more than the repair gained.
+set gain [expr {min($setup, $hold) - min($setup_before, $hold_before)}]
+if {$gain < 0 || ($gain == 0 && ![llength $bare_tails]) || $limits > $limits_before} {
   foreach extension {odb def v spef} {
     file copy -force $build/final_routed.$extension $build/final.$extension
   }
@@ -142,5 +167,5 @@ if {min($setup, $hold) <= min($setup_before, $hold_before) || $limits > $limits_
 }
 report_to 11_eco_timing.txt {report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout}}
 report_to 11_eco_timing.txt {report_checks -path_delay min -scenes ff -group_path_count 10}
-write_report 11_eco.txt [list "repaired [dict size $touched] nets" "before: $before" "after: $after"]
+write_report 11_eco.txt [list "repaired [dict size $touched] nets, with [llength $bare_tails] chain tail buffers" "before: $before" "after: $after"]
 write_figures 11_eco_figures.txt [list "router_violations $violations" "unrouted_nets $unrouted"]
