@@ -181,7 +181,7 @@ port registers to match it.
 ``aclk`` tree. The AXI4-Lite master must run on it, and its own clock tree
 may take at most the lead above, or its paths into the block lose what the
 tree takes beyond it. The figures come from the routed block of run
-``release`` and rest on the SRAM's typical-only timing view, so they are
+``release-4`` and rest on the SRAM's typical-only timing view, so they are
 estimates.
 
 Port budgets
@@ -191,7 +191,7 @@ The block's constraints (``drx_top_func.sdc`` and ``drx_top_shift.sdc`` in
 the hand-off folder) give each port the share of the period that lies
 outside the block. Each budget counts from the mean clock arrival at the
 block's registers, and every port register sits within 30 ps of its clock's
-mean arrival (at most 12.6 ps in run ``release``). Each input is assumed
+mean arrival (at most 10.6 ps in run ``release-4``). Each input is assumed
 driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF.
 
 .. list-table::
@@ -315,25 +315,26 @@ Both pins are at the centre of the south edge.
      - Run
    * - tile chains
      - 32 a tile, 512 in all
-     - 222 to 311
+     - 230 to 306
      - ``scan_in[0:511]``, ``scan_out[0:511]``, south
-     - ``tile-handoff``
+     - ``release-4``
    * - top chains
      - 24
-     - 361 to 368
+     - 334 to 392
      - ``scan_in[512:535]``, ``scan_out[512:535]``, north
-     - ``top-placed``
+     - ``release-4``
 
 No chain is longer than 500 flops. The chains of the ASAP7 scan flops invert
 at every stage, so a chain with an odd count of flops returns its input
-inverted.
+inverted. Each top chain ends in a hold buffer ahead of its port buffer,
+because its last flop is clocked ahead of most of the block's registers.
 
 Power and IR drop
 -----------------
 
 Power is taken on the testbench's sustained workload (every coil at
-375 MS/s in and 5 MS/s out) at TT, from the first whole sign-off runs of
-both levels. The static drop is shared out between the levels: 1% a rail
+375 MS/s in and 5 MS/s out) at TT, from the sign-off runs of run
+``release-4``. The static drop is shared out between the levels: 1% a rail
 inside a tile from its M6 pins and 2% at the block from the M9 straps, with
 ideal supplies at those pins. Your own drop to the M9 straps comes on top.
 
@@ -346,22 +347,22 @@ ideal supplies at those pins. Your own drop to the M9 straps comes on top.
      - Run
    * - power on the workload
      - 17.8 mW
-     - 99.2 mW, of which 71.7 mW is the ten SRAMs
-     - ``first-signoff``
+     - 384.0 mW for the block, of which 285.4 mW is the sixteen tiles and
+       71.7 mW the ten SRAMs
+     - ``release-4``
    * - static drop, ``VDD``
-     - 0.60% (4.2 mV), limit 1%
-     - 1.65% (11.6 mV), limit 2%
-     - ``first-signoff``
+     - 0.67% (4.7 mV), limit 1%
+     - 1.66% (11.6 mV), limit 2%
+     - ``release-4``
    * - static drop, ``VSS``
-     - 0.38% (2.7 mV), limit 1%
-     - 1.82% (12.7 mV), limit 2%
-     - ``first-signoff``
+     - 0.39% (2.7 mV), limit 1%
+     - 1.84% (12.9 mV), limit 2%
+     - ``release-4``
 
-The top's figure counts each tile at 0 mW, because the tiles' views carry no
-power, and each SRAM at its typical view's 4.2 mW plus the 3 mW that the
-sign-off configuration adds for it. The block as a whole therefore takes
-about 99.2 + 16 x 17.8 = 384 mW. The worst drop of the top lies at the
-coefficient SRAMs at the centre of the spine.
+The top's figure counts each tile with the 17.8 mW of the tile's own run,
+and each SRAM at its typical view's 4.2 mW plus the 3 mW that the sign-off
+configuration adds for it. In run ``first-signoff`` the worst drop of the
+top lay at the coefficient SRAMs at the centre of the spine.
 
 Estimates
 ---------

@@ -53,3 +53,8 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-23,release,drx_top,signoff,-6.0,-6.0,+3.9,0,0,-,38580,8931,clean make signoff of a3474a8; tile SIGNOFF PASS and release PASS; top failed slack on one endpoint
 2026-12-23,top-eco-setup-aim,drx_top,11_eco,+5.2,0,+3.8,0,0,-,-,8931,ECO aims 10 ps setup; sign-off slack +4.9/+3.9 ps; flat +12.8/+1.2 ps
 2026-12-23,release-2,drx_top,signoff,+4.9,0,+3.9,0,0,-,-,8931,clean make signoff of 64a60a6; SIGNOFF PASS at both levels
+2026-12-24,release-3,drx_top,signoff,+4.9,0,+3.9,0,0,-,38580,8931,clean make signoff with release runs of 9db5c72; SIGNOFF PASS and release PASS at both levels; flat timing -0.4 ps hold at FF on scan_out[523]
+2026-12-24,top-tail-cts,drx_top,11_eco,+7.6,0,+4.1,0,0,-,-,8931,top chain tail buffers at the tree stage; routed -7.2/-4.0 ps; flat hold on flow files -3.3 ps at FF from seq_tag[5]; dropped
+2026-12-24,top-tail-eco,drx_top,11_eco,+5.2,0,+3.8,0,0,-,38604,8931,top chain tail buffers in the ECO on the routed top; flat timing on flow files +1.2 ps hold at FF
+2026-12-24,release-4,drx_tile,signoff,+27.1,0,+8.8,0,0,5255.4,28698,9217,clean make signoff with release runs of 84e68c6; SIGNOFF PASS and release PASS
+2026-12-24,release-4,drx_top,signoff,+5.6,0,+3.8,0,0,5772.9,38604,8931,clean make signoff with release runs of 84e68c6; SIGNOFF PASS; flat timing +10.6/+1.1 ps; every own check passed

@@ -21,16 +21,16 @@ drx_top,bench_coil_out_msps,5
 drx_top,bench_event_latency_cycles,7
 drx_top,bench_lost_words,0
 drx_top,bench_sample_latency_cycles,22
-drx_top,cell_area_um2,5770.82
+drx_top,cell_area_um2,5772.92
 drx_top,core_area_um2,201724
 drx_top,die_area_um2,204590
 drx_top,excepted_endpoints,544
 drx_top,exceptions,9
-drx_top,hold_slack_ns,0.003911
+drx_top,hold_slack_ns,0.003836
 drx_top,max_delays_ns,10.6667
 drx_top,period_ns,0.66667
 drx_top,power_mw,383.977
-drx_top,setup_slack_ns,0.004871
+drx_top,setup_slack_ns,0.005643
 drx_top,synth_cells,24353
 drx_top,timed_endpoints,43710
-drx_top,wire_length_um,697340
+drx_top,wire_length_um,697348

@@ -11,42 +11,45 @@ tile it serves 64 coils.
 
 ![Routed drx_top](doc/images/drx_top.png)
 
-Both levels have passed sign-off: `drx_tile` and `drx_top` each gave
-SIGNOFF PASS in the whole run of a clean `make signoff` of commit
-`64a60a6`. Release 1.0 is **not signed off**, because the top's release run
-has not been made. See Status below.
+Release 1.0 is signed off at commit `84e68c6`. One `make signoff` with the
+release runs, from a clean checkout of that commit with an empty build
+folder, gave SIGNOFF PASS for `drx_tile` and `drx_top`, in the whole run
+and in the release run of each, and passed every check of the project's
+own, flat timing across the hierarchy among them (run `release-4`, recorded
+in `runs/2026-12-24-release.rst`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +27.1 ps, top +4.9 ps (sign-off, whole run of `64a60a6`; -6.0 ps in that of `a3474a8`) | `release-2` |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +8.8 ps, top +3.9 ps (sign-off) | `release-2` |
-| flat timing across the hierarchy, both modes | >= 0 | +12.8 ps setup at SS, +1.2 ps hold at FF, both modes (`64a60a6`) | `make flat-timing`, `release` |
-| outline, tile | at most 7,700 um2 | 61.938 x 124.200 um, 7,692.7 um2 | `release` |
-| outline, block | at most 204,600 um2 | 1,107.810 x 184.680 um, 204,590.4 um2 | `release` |
-| cells, block | estimate 320,000 | 459,782 placed (16 x 26,829 + 30,518), 497,749 routed | `top-release-candidate`, `make slvt` |
-| cells a tile | planned 18,000 | 25,787 synthesized, 28,698 routed, with one lane | `release` |
+| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +27.1 ps, top +5.6 ps (sign-off) | `release-4` |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.8 ps, top +3.8 ps (sign-off) | `release-4` |
+| flat timing across the hierarchy, both modes | >= 0 | +10.6 ps setup at SS, +1.1 ps hold at FF, both modes | `release-4` |
+| outline, tile | at most 7,700 um2 | 61.938 x 124.200 um, 7,692.7 um2 | `release-4` |
+| outline, block | at most 204,600 um2 | 1,107.810 x 184.680 um, 204,590.4 um2 | `release-4` |
+| cells, block | estimate 320,000 | 459,782 placed (16 x 26,829 + 30,518), 497,772 routed (16 x 28,698 + 38,604) | `release-4` |
+| cells a tile | planned 18,000 | 25,787 synthesized, 28,698 routed, with one lane | `release-4` |
 | tile utilization | 68% | 68.0% at the floorplan, 72.6% routed | `release` |
 | channels between tiles | at most 10 um | 7.6 um | floorplan check |
-| scan chains | at most 500 flops | tile 32 of 230 to 306, top 24 chains of its own (536 with the tiles' chains) of up to 392 | `release` |
-| event latency | at most 7 cycles | 7 | bench `strobe_slots`, `release` |
-| sample latency | at most 23 cycles | 22 | bench `gate_ratio`, `release` |
-| input rate a coil | 375 MS/s | 375.0 | bench `workload`, `release` |
-| output rate a coil | 5 MS/s | 5.0 | bench `workload`, `release` |
-| lost words at the shortest dwell | 0 | 0 | bench `workload`, `release` |
-| mutants caught | 85% of 30, 70% of 20 | tile 90% and 90%, top 93% and 80% | `release` |
-| port-register skew | within 30 ps of the mean | at most 12.6 ps; `aclk_out` leads by 27.5 ps at SS, 17.0 ps at FF | `make port-skew` |
-| broadcast loads | at most 32 | at most 32, with 246 register clones | `make loads` |
-| SLVT share | at most 28% | 0% (LVT only) | `make slvt` |
-| IR drop | 1% tile, 2% top | tile 0.67%, top 1.84% | `release` |
-| power on the sustained workload | reported | tile 17.8 mW, top 384 mW for the block (tiles counted at 0 mW in the top's figure) | `release` |
-| DRC, LVS | no error beyond a stock block's | passed at both levels | `release` |
+| scan chains | at most 500 flops | tile 32 of 230 to 306, top 24 chains of its own of 334 to 392 (536 with the tiles' chains), all 536 shifted | `release-4` |
+| event latency | at most 7 cycles | 7 | bench `strobe_slots`, `release-4` |
+| sample latency | at most 23 cycles | 22 | bench `gate_ratio`, `release-4` |
+| input rate a coil | 375 MS/s | 375.0 | bench `workload`, `release-4` |
+| output rate a coil | 5 MS/s | 5.0 | bench `workload`, `release-4` |
+| lost words at the shortest dwell | 0 | 0 | bench `workload`, `release-4` |
+| mutants caught | 85% of 30, 70% of 20 | tile 90% and 90%, top 93% and 80% | `release-4` |
+| port-register skew | within 30 ps of the mean | at most 10.6 ps; `aclk_out` leads by 26.9 ps at SS, 16.7 ps at FF | `release-4` |
+| broadcast loads | at most 32 | at most 32, with 246 register clones | `release-4` |
+| SLVT share | at most 28% | 0% (LVT only) | `release-4` |
+| IR drop | 1% tile, 2% top | tile 0.67%, top 1.84% | `release-4` |
+| power on the sustained workload | reported | tile 17.8 mW, block 384 mW with each tile counted at its own 17.8 mW | `release-4` |
+| DRC, LVS | no error beyond a stock block's | passed at both levels | `release-4` |
 
-Figures come from the clean `make signoff` runs of commits `a3474a8`
-(`release`) and `64a60a6` (`release-2`), recorded in
-`runs/2026-12-23-whole-signoff.rst`, and the runs named in `runs/runs.csv`. Timing that touches the SRAMs rests on
-their typical-only view and is an estimate.
+Figures come from run `release-4`, the clean `make signoff
+SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` of commit `84e68c6`, whose sign-off
+figures stand in `runs/signoff.csv`; the tile's routed utilization comes
+from run `release` (commit `a3474a8`, the same tile). Timing that touches
+the SRAMs rests on their typical-only view and is an estimate.
 
 ## Status
 
@@ -56,26 +59,22 @@ a report, a review or a failing test.
 Closed:
 - specification, interface specification, integration notes, design review
   table, verification plan, reference model, full RTL of both levels,
-  self-checking testbench (11 runs) with coverage and mutants passing at
-  both levels
+  self-checking testbench (11 runs) and the tile's word-port testbench,
+  with coverage and mutants passing at both levels
 - both levels from synthesis to GDS and hand-off views, with register
-  clones at placement proved by equivalence, and the whole sign-off of
-  each level with `--record` (`runs/signoff.csv`)
+  clones at placement proved by equivalence, and the whole sign-off and the
+  release run of each level in one clean run (`runs/signoff.csv`)
 - the project's own checks: floorplan and scan targets, four-state reset,
   scan shift, flat timing, loads and clones, port-register skew, SLVT share,
   hold buffers by class, timing views against the routed layouts,
   equivalence
 
 Open:
-- Release 1.0 is not signed off: the top's release run has not been made,
-  so `make signoff SIGNOFF_RELEASE=1` from a clean checkout of the last
-  commit, with the hand-off, is still to do. The own checks that ran after
-  the top's sign-off in the run of `64a60a6` read a layout that the hand-off
-  and check items had repaired again (the ECO's stamp, mended in `02b729d`).
-- The fixed draw of mutants passes at both levels. The tile's draw with
-  `--seed 2` catches 26 of 30 on this commit's bench, one of them only in the
-  tile's word-port bench, which does not count at a release (see the
-  verification plan, Known weaknesses).
+- The tile's draw of mutants with `--seed 2` catches 26 of 30, one of them
+  only in the tile's word-port testbench, which does not count at a release
+  (see the verification plan, Known weaknesses).
+- Hold margins are thin: +3.8 ps at the top in sign-off and +1.1 ps in
+  flat timing at FF (from `adc_frame[3]` into tile 3).
 - Timing that touches the SRAMs rests on their typical-only view.
 
 ## Building and handing off
