@@ -18,6 +18,7 @@ ci-model:
 ci-checks:
 	bash checks/test_flow_gate.sh
 	python3 checks/test_floorplan.py
+	python3 checks/test_power_breakdown.py
 	$(MAKE) reset-x
 
 # lock, design, bench, coverage and mutants at both levels

@@ -129,6 +129,30 @@ endef
 $(eval $(call handoff_power,drx_tile))
 $(eval $(call handoff_power,drx_top))
 
+# Each level's power by unit and cell class, from the instance table of the
+# same run. The top counts every SRAM at the power that its sign-off
+# configuration states and every tile at the power of the tile's own run,
+# as the power check does where it finds that run. A breakdown that does not
+# add up to the run's power figure fails.
+POWER_BREAKDOWN := $(BUILD)/power
+.PHONY: power-breakdown
+
+$(POWER_BREAKDOWN)/drx_tile_power.tsv: FORCE
+	@mkdir -p $(dir $@)
+	python3 checks/power_breakdown.py tile $(HANDOFF_SIGNOFF_drx_tile)/power/instances.tsv \
+	  --report $(HANDOFF_SIGNOFF_drx_tile)/report.json --out $@
+
+$(POWER_BREAKDOWN)/drx_top_power.tsv: FORCE
+	@mkdir -p $(dir $@)
+	python3 checks/power_breakdown.py top $(HANDOFF_SIGNOFF_drx_top)/power/instances.tsv \
+	  --config signoff/drx_top.toml --stated drx_tile=$(HANDOFF_SIGNOFF_drx_tile)/report.json \
+	  --report $(HANDOFF_SIGNOFF_drx_top)/report.json --out $@
+
+power-breakdown: $(POWER_BREAKDOWN)/drx_tile_power.tsv $(POWER_BREAKDOWN)/drx_top_power.tsv
+
+$(eval $(call handoff_file,drx_tile,drx_tile_power.tsv,$(POWER_BREAKDOWN)/drx_tile_power.tsv,$(POWER_BREAKDOWN)/drx_tile_power.tsv))
+$(eval $(call handoff_file,drx_top,drx_top_power.tsv,$(POWER_BREAKDOWN)/drx_top_power.tsv,$(POWER_BREAKDOWN)/drx_top_power.tsv))
+
 # $(call handoff_sums,LEVEL)
 define handoff_sums
 	@cd $(HANDOFF)/$(1) && sha256sum $(notdir $(HANDOFF_FILES_$(1))) > SHA256SUMS
