@@ -273,6 +273,14 @@ that loop. Integrators and combs have no reset. Their start values are
 cancelled by the combs after four decimated outputs, which fall inside the
 settling time below.
 
+Each integrator stage keeps its newest sum in a register that loads every
+cycle, and the three sums before it in a ring of three entries. One entry is
+written in each cycle, behind a clock gate of its own, so three of every
+four integrator sums stand still in a cycle. The ring and the combs' state
+registers hold every other value inverted, because the flops' inverted
+outputs then drive the next register or the logic without an inverter. The
+resampler's windows and queues hold their entries the same way.
+
 Farrow resampler
 ~~~~~~~~~~~~~~~~
 
@@ -486,8 +494,15 @@ the divider's gate, ahead of the ``aclk`` tree, so it leads the mean arrival
 at the AXI4-Lite port registers. The integration notes give that lead, which
 is the time left for the master's own clock tree.
 
-In ``shift`` mode ``test_mode`` holds the divider's gate open, so ``aclk``
-equals ``clk``, and every register shifts on ``clk`` at 100 MHz.
+Each SRAM is clocked through a clock gate of its own, enabled by the
+registered ``ce``, because the SRAM's view charges its clock pin on every
+edge. The gate stands at the SRAM's clock pin and is fed from the root of
+the nearest register tree, so that the SRAM is clocked about with the
+registers that drive its inputs.
+
+In ``shift`` mode ``test_mode`` holds the divider's gate and the SRAMs'
+gates open, so ``aclk`` equals ``clk``, and every register shifts on ``clk``
+at 100 MHz.
 
 Floorplan
 ---------

@@ -63,3 +63,8 @@ model = ["tb/models/fakeram_256x64.v"]
 top = "drx_tile_tb"
 files = ["tb/drx_tile_tb.sv"]
 plusargs = ["+test=word_port"]
+
+# release 1.1 power on the sustained workload, 5% below release 1.0
+[[goal]]
+figure = "power_mw"
+max = 16.9

@@ -61,3 +61,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+
+# release 1.1 power on the sustained workload, with each tile at its own
+# run's figure, 14% below release 1.0
+[[goal]]
+figure = "power_mw"
+max = 330

@@ -11,7 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 # estimate clock wires on M5, as the later stages do
 set_wire_rc -clock -layer M5
 
-set srams [detach_sram_clocks]
+set srams [instances_of fakeram_256x64]
+set sram_gates [detach_sram_clocks]
 
 # Run the trunks along the spine over the SRAMs. The tile trunk has its taps
 # in the rows under them, right over each tile's clock pin, and the register
@@ -143,9 +144,10 @@ if {$port_buffer ne $divider} {
 }
 puts "aclk_out driven by [$port_buffer getName] from [$aclk_root getName]"
 
-# Clock each SRAM ahead of the registers around it. This comes before the
-# balance, whose delay buffers and trims then move the SRAM with its tree.
-write_report 7_cts_sram.txt [hang_sram_clocks $srams]
+# Clock each SRAM through its gate with the registers around it. This
+# comes before the balance, whose delay buffers and trims then move the
+# SRAM with its tree.
+write_report 7_cts_sram.txt [hang_sram_clocks $sram_gates]
 
 # time the tree as built, the port budgets from the mean arrival
 set ::clock_tree_built 1

@@ -95,16 +95,22 @@ proc column_of {x bounds} {
   return $column
 }
 
-# Take the SRAMs' clock pins off the clock net, since the tree builder would
-# put them on a macro tree of their own, far earlier than the registers that
-# take their read data. Return the SRAM instances.
+# Take the SRAMs' clock gates off the clock net, since the tree builder
+# would put each gate and its SRAM on a tree of their own, far earlier than
+# the registers that take the read data. Return the gates, each one behind
+# its SRAM's clock pin.
 proc detach_sram_clocks {} {
-  set srams [instances_of fakeram_256x64]
-  foreach sram $srams {
-    [$sram findITerm clk] disconnect
+  set gates {}
+  foreach sram [instances_of fakeram_256x64] {
+    set gate [net_driver [[$sram findITerm clk] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$sram getName] is not clocked by a clock gate of its own"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend gates $gate
   }
-  puts "took [llength $srams] SRAM clock pins off the tree"
-  return $srams
+  puts "took [llength $gates] SRAM clock gates off the tree"
+  return $gates
 }
 
 # the nets of the register trees that clock registers directly
@@ -134,15 +140,15 @@ proc register_leaf_nets {} {
   return [dict values $leaves]
 }
 
-# Clock each SRAM from a buffer of its own at its clock pin, fed from the
+# Place each SRAM's clock gate at the SRAM's clock pin and feed it from the
 # root of the nearest register tree. The SRAM's inputs come straight from
 # registers around it, and its hold time of 50 ps is more than their
 # clock-to-output and inverter take at FF, so the SRAM must not be late. On
 # a leaf its 25 fF pin made the leaf, and the SRAM with it, some 40 ps late,
-# which every input pin paid for in hold buffers. From its own buffer it is
-# clocked a little ahead of the registers, and its read data, 218 ps after
+# which every input pin paid for in hold buffers. From its gate at the root
+# it is clocked about with the registers, and its read data, 218 ps after
 # the clock, keep ample hold.
-proc hang_sram_clocks {srams} {
+proc hang_sram_clocks {gates} {
   set roots {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clk_regs\d+$} [$inst getName]]} {
@@ -150,9 +156,14 @@ proc hang_sram_clocks {srams} {
     }
   }
   set lines {}
-  set index 0
-  foreach sram $srams {
-    set pin [$sram findITerm clk]
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set pin ""
+    foreach iterm [$gated getITerms] {
+      if {[[$iterm getInst] getMaster] ne [$gate getMaster]} {
+        set pin $iterm
+      }
+    }
     lassign [iterm_centre $pin] pin_x pin_y
     set nearest inf
     foreach root $roots {
@@ -163,11 +174,11 @@ proc hang_sram_clocks {srams} {
         set feed $root
       }
     }
-    set net [add_clock_buffer clk_sram$index $::branch_buffer $pin_x $pin_y [signal_net $feed 1]]
-    $pin connect $net
-    lappend lines [format "%-42s on clk_sram%d from %s, which stands %.1f um from the pin" \
-      [$sram getName] $index [$feed getName] $nearest]
-    incr index
+    $gate setLocation {*}[snapped_location $pin_x $pin_y]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [signal_net $feed 1]
+    lappend lines [format "%-42s gated by %s from %s, which stands %.1f um from the pin" \
+      [[$pin getInst] getName] [$gate getName] [$feed getName] $nearest]
   }
   return $lines
 }

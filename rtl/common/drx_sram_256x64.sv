@@ -1,6 +1,7 @@
 // SRAM wrapper
 module drx_sram_256x64 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -10,9 +11,19 @@ module drx_sram_256x64 (
 
   logic [63:0] macro_rdata;
   logic [1:0]  read_done;
+  logic        macro_clk;
+
+  // Clock the macro only in the cycles of an access, since its view
+  // charges the clock pin on every edge. The enable is the registered ce.
+  drx_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_en),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

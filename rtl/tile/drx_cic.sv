@@ -17,6 +17,8 @@ module drx_cic (
   logic [6:1]  tick_delay;
   logic [11:4] window;
   logic [10:4] window_clk;
+  logic [2:0]  ring_slot;
+  logic [2:0]  ring_clk;
 
   logic signed [17:0] mixer [2];
   logic signed [19:0] rail_out [2];
@@ -51,12 +53,35 @@ module drx_cic (
     );
   end
 
+  // one ring entry of three in each cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_slot <= 3'b001;
+    else
+      ring_slot <= {ring_slot[1:0], ring_slot[2]};
+  end
+
+  for (genvar q = 0; q < 3; q++) begin : g_ring
+    drx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_slot[q]),
+      .test_enable (test_en),
+      .gated_clk   (ring_clk[q])
+    );
+  end
+
   for (genvar r = 0; r < 2; r++) begin : g_rail
     logic signed [17:0] cic_in;
     logic               sign_delay;
-    logic [20:0]        int_low [4][4];
-    logic [20:0]        int_high [4][4];
+    logic [20:0]        int_low [4];
+    logic [20:0]        int_high [4];
     logic [3:0]         int_carry;
+    logic [2:0]         low_slot [4];
+    logic [2:0]         high_slot [4];
+    logic [20:0]        low_ring_n [4][3];
+    logic [20:0]        high_ring_n [4][3];
+    logic [20:0]        low_last [4];
+    logic [20:0]        high_last [4];
     logic [20:0]        low_in [4];
     logic [20:0]        high_in [4];
     logic [20:0]        comb_low [4];
@@ -88,17 +113,54 @@ module drx_cic (
     assign high_in[0] = {21{sign_delay}};
 
     for (genvar k = 1; k < 4; k++) begin : g_chain
-      assign low_in[k] = int_low[k-1][0];
-      assign high_in[k] = int_high[k-1][0];
+      assign low_in[k] = int_low[k-1];
+      assign high_in[k] = int_high[k-1];
+    end
+
+    // Each stage keeps its last sum in a register and the three before it
+    // in a ring of three entries, one written each cycle behind its own
+    // clock gate, so that three of the four coils' sums stay still. The
+    // ring stores the complement, which the flops' inverted outputs give
+    // without an inverter. Each stage and half has its own copy of the
+    // slot that selects the entry.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        for (int k = 0; k < 4; k++) begin
+          low_slot[k] <= 3'b001;
+          high_slot[k] <= 3'b001;
+        end
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          low_slot[k] <= {low_slot[k][1:0], low_slot[k][2]};
+          high_slot[k] <= {high_slot[k][1:0], high_slot[k][2]};
+        end
+      end
+    end
+
+    // read the sum of three cycles before
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        low_last[k] = '0;
+        high_last[k] = '0;
+        for (int q = 0; q < 3; q++) begin
+          low_last[k] = low_last[k] | (~low_ring_n[k][q] & {21{low_slot[k][q]}});
+          high_last[k] = high_last[k] | (~high_ring_n[k][q] & {21{high_slot[k][q]}});
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
       for (int k = 0; k < 4; k++) begin
-        {int_carry[k], int_low[k][0]} <= {1'b0, int_low[k][3]} + {1'b0, low_in[k]};
-        int_high[k][0] <= int_high[k][3] + high_in[k] + 21'(int_carry[k]);
-        for (int j = 1; j < 4; j++) begin
-          int_low[k][j] <= int_low[k][j-1];
-          int_high[k][j] <= int_high[k][j-1];
+        {int_carry[k], int_low[k]} <= {1'b0, low_last[k]} + {1'b0, low_in[k]};
+        int_high[k] <= high_last[k] + high_in[k] + 21'(int_carry[k]);
+      end
+    end
+
+    for (genvar q = 0; q < 3; q++) begin : g_ring
+      always_ff @(posedge ring_clk[q]) begin
+        for (int k = 0; k < 4; k++) begin
+          low_ring_n[k][q] <= ~int_low[k];
+          high_ring_n[k][q] <= ~int_high[k];
         end
       end
     end
@@ -114,26 +176,29 @@ module drx_cic (
       logic        borrow;
 
       if (k == 0) begin : g_first
-        assign low_src = int_low[3][0];
-        assign high_src = int_high[3][0];
+        assign low_src = int_low[3];
+        assign high_src = int_high[3];
       end else begin : g_next
         assign low_src = comb_low[k-1];
         assign high_src = comb_high[k-1];
       end
 
+      // Each state entry holds the complement of the one before it, which
+      // the flops' inverted outputs give without an inverter, so the last
+      // one holds the complement of the coil's previous value.
       always_ff @(posedge window_clk[4+k]) begin
-        {borrow, low_diff} <= {1'b0, low_src} - {1'b0, low_state[3]};
+        {borrow, low_diff} <= {1'b0, low_src} - {1'b0, ~low_state[3]};
         low_state[0] <= low_src;
         for (int j = 1; j < 4; j++) begin
-          low_state[j] <= low_state[j-1];
+          low_state[j] <= ~low_state[j-1];
         end
       end
 
       always_ff @(posedge window_clk[5+k]) begin
-        high_diff <= high_src - high_state[3] - 21'(borrow);
+        high_diff <= high_src - ~high_state[3] - 21'(borrow);
         high_state[0] <= high_src;
         for (int j = 1; j < 4; j++) begin
-          high_state[j] <= high_state[j-1];
+          high_state[j] <= ~high_state[j-1];
         end
       end
 

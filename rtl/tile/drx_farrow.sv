@@ -283,15 +283,17 @@ module drx_farrow (
         .gated_clk   (queue_clk[i])
       );
 
+      // Odd entries hold the complement, which the flops' inverted outputs
+      // give without an inverter.
       if (i == 0) begin : g_tail
         always_ff @(posedge queue_clk[i])
           entry <= cic_word;
       end else begin : g_body
         always_ff @(posedge queue_clk[i])
-          entry <= queue_word[i-1];
+          entry <= (i % 2 == 1) ? ~queue_word[i-1] : queue_word[i-1];
       end
 
-      assign queue_word[i] = entry;
+      assign queue_word[i] = (i % 2 == 1) ? ~entry : entry;
     end
 
     // Shift the window on a direct write, a drain or a rotation
@@ -302,20 +304,22 @@ module drx_farrow (
       .gated_clk   (window_clk)
     );
 
+    // Each window entry holds the complement of the one before it, so the
+    // last one, an odd entry, holds the complement of the tap word.
     always_ff @(posedge window_clk) begin
       for (int r = 0; r < RAILS; r++) begin
         if (frozen_copy[r][c])
-          window[0][r] <= window[TAPS-1][r];
+          window[0][r] <= ~window[TAPS-1][r];
         else if (head_copy[r][c])
           window[0][r] <= queue_word[QUEUE-1][r];
         else
           window[0][r] <= cic_word[r];
       end
       for (int t = 1; t < TAPS; t++)
-        window[t] <= window[t-1];
+        window[t] <= ~window[t-1];
     end
 
-    assign tap_word[c] = window[TAPS-1];
+    assign tap_word[c] = ~window[TAPS-1];
   end
 
   // Reset the queue flags from two local copies of the reset, to keep the

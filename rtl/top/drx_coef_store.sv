@@ -2,6 +2,7 @@
 module drx_coef_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // burst reads of the active bank
   input  logic        burst_valid,
@@ -73,12 +74,13 @@ module drx_coef_store (
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     drx_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce[bank]),
-      .we    (sram_we[bank]),
-      .addr  (sram_addr[bank]),
-      .wdata (sram_wdata[bank]),
-      .rdata (sram_rdata[bank])
+      .clk     (clk),
+      .test_en (test_mode),
+      .ce      (sram_ce[bank]),
+      .we      (sram_we[bank]),
+      .addr    (sram_addr[bank]),
+      .wdata   (sram_wdata[bank]),
+      .rdata   (sram_rdata[bank])
     );
   end
 

@@ -7,6 +7,7 @@ module drx_sample_buffer
 ) (
   input  logic                  clk,
   input  logic [1:0]            rst_n,
+  input  logic                  test_mode,
 
   // word ports of tiles 2k and 2k+1
   input  logic [1:0]            word_valid,
@@ -180,12 +181,13 @@ module drx_sample_buffer
   end
 
   drx_sram_256x64 u_sram (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (sram_wdata),
-    .rdata (read_data)
+    .clk     (clk),
+    .test_en (test_mode),
+    .ce      (sram_ce),
+    .we      (sram_we),
+    .addr    (sram_addr),
+    .wdata   (sram_wdata),
+    .rdata   (read_data)
   );
 
   // mark the read data two cycles after the port

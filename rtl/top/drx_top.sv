@@ -312,6 +312,7 @@ module drx_top
   drx_coef_store u_coef_store (
     .clk             (clk),
     .rst_n           (top_reset_b[COEF_LEAF]),
+    .test_mode       (test_mode),
     .burst_valid     (burst_valid),
     .burst_addr      (burst_addr),
     .coef_write      (coef_write),
@@ -390,6 +391,7 @@ module drx_top
     ) u_buffer (
       .clk               (clk),
       .rst_n             (top_reset_b[BUFFER_LEAF + BUFFER_RESETS*buffer +: BUFFER_RESETS]),
+      .test_mode         (test_mode),
       .word_valid        (tile_word_valid[2*buffer +: 2]),
       .word_data         (tile_word_data[2*buffer +: 2]),
       .word_ready        (tile_word_ready[2*buffer +: 2]),
