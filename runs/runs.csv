@@ -58,3 +58,8 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-24,top-tail-eco,drx_top,11_eco,+5.2,0,+3.8,0,0,-,38604,8931,top chain tail buffers in the ECO on the routed top; flat timing on flow files +1.2 ps hold at FF
 2026-12-24,release-4,drx_tile,signoff,+27.1,0,+8.8,0,0,5255.4,28698,9217,clean make signoff with release runs of 84e68c6; SIGNOFF PASS and release PASS
 2026-12-24,release-4,drx_top,signoff,+5.6,0,+3.8,0,0,5772.9,38604,8931,clean make signoff with release runs of 84e68c6; SIGNOFF PASS; flat timing +10.6/+1.1 ps; every own check passed
+2026-12-24,pw-base,drx_tile,power,+21.8,0,+9.3,0,0,5255.4,28698,9217,rebuild of 59c2404; power 17.835 mW (release 1.0)
+2026-12-24,pw-base,drx_top,power,+5.2,0,+3.8,0,0,135870.6,38604,8931,rebuild of 59c2404; 98.61 mW of its own; 384.0 mW with 16 tiles of 17.835
+2026-12-24,pw-bank,drx_tile,power,+31.2,0,+9.8,0,0,5493.7,29765,9289,CIC integrator banks of four; 15.983 mW; synthesized area 4498.0 um2 grew the die to 8021 um2; not kept
+2026-12-24,pw-ring,drx_tile,power,+24.0,0,+9.6,0,0,5177.5,25491,9268,newest sum and a ring of three; inverted storage in shift lines; 16.770 mW; synthesized area 4211.9 um2
+2026-12-24,pw-gated,drx_top,power,+17.0,0,+4.2,0,0,134197.1,40195,8931,SRAM clock gates on pw-ring tiles; 59.78 mW of its own; 328.09 mW with 16 tiles; flat timing -2.4 ps hold at FF on out_data[1]

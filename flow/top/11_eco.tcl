@@ -21,6 +21,13 @@ set_input_delay {*}$shift_reference -min -5 -add_delay [get_ports {axi_awvalid a
 set_output_delay {*}$shift_reference -min 0 -add_delay [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*]
   axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 
+# Take the output stream's hold 15 ps early. Flat timing read -2.4 ps of
+# hold at FF from out_data[1] where this session read more than +9 ps,
+# because it counts the port budget from the tile register nearest the mean
+# arrival, behind the late derate of the tile's own tree and a CIC clock
+# gate, 57 ps after the gather's register.
+set_output_delay {*}$shift_reference -min -15 [get_ports {out_valid out_data[*]}]
+
 # Find the top chains' scan outputs that have no hold buffer at their end
 # yet. The chains end on the top's own registers, whose clock runs on
 # another branch of the tree than the tiles' registers, most of the block's.
