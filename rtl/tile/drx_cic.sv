@@ -78,8 +78,8 @@ module drx_cic (
     logic [3:0]         int_carry;
     logic [2:0]         low_slot [4];
     logic [2:0]         high_slot [4];
-    logic [20:0]        low_ring_n [4][3];
-    logic [20:0]        high_ring_n [4][3];
+    logic [3:0][2:0][20:0] low_ring_n;
+    logic [3:0][2:0][20:0] high_ring_n;
     logic [20:0]        low_last [4];
     logic [20:0]        high_last [4];
     logic [20:0]        low_in [4];
