@@ -256,6 +256,13 @@ this size. The table gives the reason for each. Offsets are in cycles after
 Known weaknesses
 ----------------
 
+In the release 1.1 design the first draws catch 90% of the tile's mutants
+and 26 of 30 of the top's (run ``rel11`` and the function checks before it).
+A new survivor of the top's draw loads an SRAM's read register after a
+write as well as after a read (``drx_sram_256x64.sv``, line 38), which no
+port sees, because nothing reads that register after a write. The bench is
+locked, and no test was added for it.
+
 On the previous bench the draw with ``--seed 2`` caught 24 of 30 of the
 tile's mutants, below the bar of 85%, and 16 of 20. Two of its survivors were
 visible in principle, and the draw with ``--seed 2`` on this commit's bench

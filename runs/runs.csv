@@ -63,3 +63,5 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-24,pw-bank,drx_tile,power,+31.2,0,+9.8,0,0,5493.7,29765,9289,CIC integrator banks of four; 15.983 mW; synthesized area 4498.0 um2 grew the die to 8021 um2; not kept
 2026-12-24,pw-ring,drx_tile,power,+24.0,0,+9.6,0,0,5177.5,25491,9268,newest sum and a ring of three; inverted storage in shift lines; 16.770 mW; synthesized area 4211.9 um2
 2026-12-24,pw-gated,drx_top,power,+17.0,0,+4.2,0,0,134197.1,40195,8931,SRAM clock gates on pw-ring tiles; 59.78 mW of its own; 328.09 mW with 16 tiles; flat timing -2.4 ps hold at FF on out_data[1]
+2026-12-24,rel11,drx_tile,signoff,+27.0,0,+9.5,0,0,5177.5,25491,9268,clean make signoff with release of 12122dc; 16.77 mW; failed rtl (integrator rings read as a memory); release runs not made
+2026-12-24,rel11,drx_top,signoff,+5.2,0,+2.1,0,0,-,-,8931,clean make signoff with release of 12122dc; 328.09 mW; failed levels on the tile's report only; flat timing +4.9/+0.2 ps

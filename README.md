@@ -18,6 +18,28 @@ and in the release run of each, and passed every check of the project's
 own, flat timing across the hierarchy among them (run `release-4`, recorded
 in `runs/2026-12-24-release.rst`).
 
+Release 1.1, for power on the sustained workload, is not yet signed off.
+Its clean `make signoff` with the release runs, of commit `12122dc` (run
+`rel11`, recorded in `runs/2026-12-24-release-1.1.rst`), passed every own
+check and every sign-off check of both levels but one: the tile's RTL read,
+which took the CIC's new integrator rings for a memory (the top's `levels`
+check failed on the tile's report alone). Commit `1a6bf0c` mends that, and
+its tile passes the `rtl` and `equiv` checks; its whole release run has not
+been made. The table below stays release 1.0's.
+
+| Power on the sustained workload, TT | Goal | Release 1.0 (`release-4`) | Release 1.1 (`rel11`, parts from `pw-gated`) |
+|---|---|---|---|
+| drx_tile | at most 16.9 mW | 17.84 mW | 16.77 mW |
+| drx_top, each tile at its own run | at most 330 mW | 384.0 mW | 328.09 mW |
+| of which the ten SRAMs, 3 mW each stated | | 71.7 mW | 32.7 mW |
+| of which the top's flops and clock tree | | 26.1 mW | 26.2 mW |
+
+The SRAMs are now clocked through a clock gate enabled by their access, and
+each CIC integrator keeps three of its four coils' sums in a ring written
+one entry a cycle behind its own clock gate. The breakdown by unit and cell
+class before and after is in `runs/2026-12-24-power.rst`, and
+`make power-breakdown` writes it for the hand-off.
+
 ## Targets and results
 
 | Target | Limit | Result | Run |
@@ -53,7 +75,8 @@ the SRAMs rests on their typical-only view and is an estimate.
 
 ## Status
 
-The RTL is frozen at commit `4a41f9d`. Later RTL changes need a reason from
+The RTL is frozen at commit `4a41f9d`, and its changes for release 1.1 have
+the power breakdown as their reason. Later RTL changes need a reason from
 a report, a review or a failing test.
 
 Closed:
@@ -70,6 +93,13 @@ Closed:
   equivalence
 
 Open:
+- Release 1.1: the clean `make signoff SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`
+  of commit `1a6bf0c`, its record, `runs/signoff.csv` from it, and the
+  integration notes brought to that run. The integration notes still give
+  release 1.0's figures; the die is now 1100.952 x 183.600 um, the tile
+  61.560 x 123.120 um (run `rel11`).
+- In run `rel11` hold is thin: +2.1 ps at the top in sign-off and +0.2 ps
+  in flat timing at FF (from a tile's word port into a sample buffer).
 - The tile's draw of mutants with `--seed 2` catches 26 of 30, one of them
   only in the tile's word-port testbench, which does not count at a release
   (see the verification plan, Known weaknesses).
