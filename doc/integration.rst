@@ -15,6 +15,10 @@ tiles have 16 lanes and serve 64 coils. The converter ports carry those 16
 lanes, and the coils above 63 are outside the register map.
 
 Every figure below names the run that made it, as the table of runs lists it.
+Run ``rel11`` is the clean sign-off run of commit ``12122dc``. Its tile
+failed only the sign-off's RTL read, which commit ``1a6bf0c`` mends by
+declaring two arrays of the CIC packed, and that commit has not had its own
+sign-off run yet.
 Figures of the top that rest on the SRAM's typical-only view are estimates
 (see Estimates).
 
@@ -28,14 +32,14 @@ Outline
      - Value
      - Run
    * - block die
-     - 1107.810 by 184.680 um
-     - ``top-routed``
+     - 1100.952 by 183.600 um
+     - ``rel11``
    * - block core
-     - 1105.218 by 182.520 um, 1.08 um inside the die on every side
-     - ``top-routed``
+     - 1098.360 by 181.440 um, 1.08 um inside the die on every side
+     - ``rel11``
    * - tile die
-     - 61.938 by 124.200 um, sixteen in one row along the south edge
-     - ``tile-handoff``
+     - 61.560 by 123.120 um, sixteen in one row along the south edge
+     - ``rel11``
    * - routing layers
      - M1 to M7 at the block, M1 to M6 in the tiles, M8 and M9 for supply
      -
@@ -47,7 +51,7 @@ Pins
 ----
 
 Signal pins lie on the die edge. Positions are in um from the south-west
-corner, read from the block's LEF of run ``top-routed``. The east edge has
+corner, read from the block's layout of run ``rel11``. The east edge has
 no pins.
 
 .. list-table::
@@ -62,59 +66,59 @@ no pins.
      - 256 (16 a lane)
      - south
      - M5
-     - x 13.7 to 1059.2, each lane's under its tile
+     - x 16.3 to 1054.6, each lane's under its tile
    * - ``adc_frame``
      - 16
      - south
      - M5
-     - x 18.8 to 1062.1
+     - x 18.9 to 1055.7
    * - ``scan_in[0:511]``, ``scan_out[0:511]``
      - 512 each (32 a tile)
      - south
      - M5
-     - x 1.8 to 1106.0, under each tile
+     - x 1.8 to 1099.2, under each tile
    * - ``scan_en``, ``test_mode``
      - 1 each
      - south
      - M5
-     - x 555.8 and 543.9
+     - x 549.8 and 540.5
    * - ``clk``, ``rst_n``
      - 1 each
      - north
      - M5
-     - x 553.9 and 554.8
+     - x 550.5 and 551.4
    * - ``out_valid``, ``out_ready``, ``out_data``
      - 1, 1, 64
      - north
      - M5
-     - x 572.7 to 578.9
+     - x 525.5 to 531.8
    * - ``scan_in[512:535]``, ``scan_out[512:535]``
      - 24 each
      - north
      - M5
-     - x 15.7 to 1068.0
+     - x 15.9 to 1074.7
    * - ``axi_*`` (AXI4-Lite)
      - 114
      - west
      - M4
-     - y 133.0 to 144.2
+     - y 130.3 to 141.3
    * - ``aclk_out``, ``arst_n``
      - 1 each
      - west
      - M4
-     - y 142.9 and 138.3
+     - y 140.0 and 134.6
    * - ``seq_strobe``, ``seq_gate``, ``seq_tag``
      - 1, 1, 7
      - west
      - M4
-     - y 142.7 to 149.2
+     - y 130.2 to 146.8
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are the block's only supply pins, 26 vertical M9 straps
 each, 1.6 um wide on a 43.2 um pitch, over the whole core height (y 1.071 to
-183.609). The ``VDD`` straps start at x 14.096 and the ``VSS`` straps at
+182.529). The ``VDD`` straps start at x 14.096 and the ``VSS`` straps at
 x 10.496. Feed them from the chip's bumps. The grid below them has these
 straps:
 
@@ -165,23 +169,23 @@ port registers to match it.
      - SS
      - FF
    * - mean insertion delay of ``clk`` at the block's registers
-     - 518.5 ps
-     - 322.9 ps
+     - 512.0 ps
+     - 316.6 ps
    * - mean insertion delay of ``aclk``
-     - 522.9 ps
-     - 323.3 ps
+     - 509.7 ps
+     - 314.9 ps
    * - lead of ``aclk_out`` over the AXI4-Lite port registers
-     - 27.5 ps
-     - 17.0 ps
+     - 26.7 ps
+     - 16.4 ps
    * - clock latency inside a tile, from its pin
-     - 209 ps
-     - 121 ps
+     - 203 ps
+     - 117 ps
 
 ``aclk_out`` is taken directly behind the divider's clock gate, ahead of the
 ``aclk`` tree. The AXI4-Lite master must run on it, and its own clock tree
 may take at most the lead above, or its paths into the block lose what the
 tree takes beyond it. The figures come from the routed block of run
-``release-4`` and rest on the SRAM's typical-only timing view, so they are
+``rel11`` and rest on the SRAM's typical-only timing view, so they are
 estimates.
 
 Port budgets
@@ -191,7 +195,7 @@ The block's constraints (``drx_top_func.sdc`` and ``drx_top_shift.sdc`` in
 the hand-off folder) give each port the share of the period that lies
 outside the block. Each budget counts from the mean clock arrival at the
 block's registers, and every port register sits within 30 ps of its clock's
-mean arrival (at most 10.6 ps in run ``release-4``). Each input is assumed
+mean arrival (at most 12.8 ps in run ``rel11``). Each input is assumed
 driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF.
 
 .. list-table::
@@ -262,12 +266,12 @@ folder.
    * - Views
      - Largest difference at SS
      - Largest difference at FF
-   * - ``drx_tile`` of run ``tile-handoff``
-     - 0.50 ps
-     - 0.36 ps
-   * - ``drx_top`` of run ``top-routed``
-     - 0.94 ps
-     - 0.56 ps
+   * - ``drx_tile`` of run ``rel11``
+     - 0.26 ps
+     - 0.18 ps
+   * - ``drx_top`` of run ``rel11``
+     - 0.97 ps
+     - 0.60 ps
 
 Resets
 ------
@@ -315,14 +319,14 @@ Both pins are at the centre of the south edge.
      - Run
    * - tile chains
      - 32 a tile, 512 in all
-     - 230 to 306
+     - 220 to 308
      - ``scan_in[0:511]``, ``scan_out[0:511]``, south
-     - ``release-4``
+     - ``rel11``
    * - top chains
      - 24
-     - 334 to 392
+     - 345 to 395
      - ``scan_in[512:535]``, ``scan_out[512:535]``, north
-     - ``release-4``
+     - ``rel11``
 
 No chain is longer than 500 flops. The chains of the ASAP7 scan flops invert
 at every stage, so a chain with an odd count of flops returns its input
@@ -334,7 +338,7 @@ Power and IR drop
 
 Power is taken on the testbench's sustained workload (every coil at
 375 MS/s in and 5 MS/s out) at TT, from the sign-off runs of run
-``release-4``. The static drop is shared out between the levels: 1% a rail
+``rel11``. The static drop is shared out between the levels: 1% a rail
 inside a tile from its M6 pins and 2% at the block from the M9 straps, with
 ideal supplies at those pins. Your own drop to the M9 straps comes on top.
 
@@ -346,22 +350,24 @@ ideal supplies at those pins. Your own drop to the M9 straps comes on top.
      - Top
      - Run
    * - power on the workload
-     - 17.8 mW
-     - 384.0 mW for the block, of which 285.4 mW is the sixteen tiles and
-       71.7 mW the ten SRAMs
-     - ``release-4``
+     - 16.8 mW
+     - 328.1 mW for the block, of which 268.3 mW is the sixteen tiles and
+       32.7 mW the ten SRAMs
+     - ``rel11``
    * - static drop, ``VDD``
-     - 0.67% (4.7 mV), limit 1%
-     - 1.66% (11.6 mV), limit 2%
-     - ``release-4``
+     - 0.40% (2.8 mV), limit 1%
+     - 1.34% (9.4 mV), limit 2%
+     - ``rel11``
    * - static drop, ``VSS``
      - 0.39% (2.7 mV), limit 1%
-     - 1.84% (12.9 mV), limit 2%
-     - ``release-4``
+     - 1.39% (9.7 mV), limit 2%
+     - ``rel11``
 
-The top's figure counts each tile with the 17.8 mW of the tile's own run,
-and each SRAM at its typical view's 4.2 mW plus the 3 mW that the sign-off
-configuration adds for it. In run ``first-signoff`` the worst drop of the
+The top's figure counts each tile with the 16.8 mW of the tile's own run,
+and each SRAM at its typical view's power, about 0.14 mW behind its clock
+gate, plus the 3 mW that the sign-off configuration adds for it. The
+hand-off folder of each level holds its power broken down by unit and cell
+class (``drx_tile_power.tsv``, ``drx_top_power.tsv``). In run ``first-signoff`` the worst drop of the
 top lay at the coefficient SRAMs at the centre of the spine.
 
 Estimates

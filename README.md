@@ -94,10 +94,9 @@ Closed:
 
 Open:
 - Release 1.1: the clean `make signoff SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`
-  of commit `1a6bf0c`, its record, `runs/signoff.csv` from it, and the
-  integration notes brought to that run. The integration notes still give
-  release 1.0's figures; the die is now 1100.952 x 183.600 um, the tile
-  61.560 x 123.120 um (run `rel11`).
+  of commit `1a6bf0c`, its record and `runs/signoff.csv` from it. The
+  integration notes give the figures of run `rel11`, the layouts of
+  `12122dc`: block die 1100.952 x 183.600 um, tile 61.560 x 123.120 um.
 - In run `rel11` hold is thin: +2.1 ps at the top in sign-off and +0.2 ps
   in flat timing at FF (from a tile's word port into a sample buffer).
 - The tile's draw of mutants with `--seed 2` catches 26 of 30, one of them
