@@ -4,9 +4,17 @@ source flow/common/stage.tcl
 set ::clock_tree_built 1
 set build $::env(FLOW_BUILD)
 read_kit {SS FF}
-read_db $build/final.odb
+# Start from the finished layout and write its final files anew, as the
+# finish does, so that a rerun of this stage alone does not repair its own
+# result again.
+read_db $build/10_finish.odb
 bar_cells
 read_constraints
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
+extract_parasitics
+write_spef $build/final.spef
 read_spef -corner ss $build/final.spef
 read_spef -corner ff $build/final.spef
 

@@ -4,7 +4,15 @@ source flow/common/stage.tcl
 source flow/top/macros.tcl
 set ::clock_tree_built 1
 set build $::env(FLOW_BUILD)
-open_top_corners final
+# Start from the finished layout and write its final files anew, as the
+# finish does, so that a rerun of this stage alone does not repair its own
+# result again.
+open_top_corners 10_finish
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
+extract_parasitics
+write_spef $build/final.spef
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 read_spef -corner ss $build/final.spef
 read_spef -corner ff $build/final.spef
@@ -14,11 +22,14 @@ read_spef -corner ff $build/final.spef
 # mean arrival of clk at FF lies a few ps before that of aclk. The ports
 # are taken 5 ps early, because flat timing, one corner at a time, read
 # -1.6 ps of shift-mode hold from axi_arvalid where this session read
-# +3.8 ps with both corners loaded.
+# +3.8 ps with both corners loaded. The outputs are taken 25 ps early,
+# because flat timing, whose mean arrival counts the tiles' registers too,
+# read -4.1 ps of shift-mode hold at FF on axi_bresp[0] where this session
+# read +17.1 ps.
 set shift_reference [at_mean_arrival clk]
 set_input_delay {*}$shift_reference -min -5 -add_delay [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*]
   axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
-set_output_delay {*}$shift_reference -min 0 -add_delay [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*]
+set_output_delay {*}$shift_reference -min -25 -add_delay [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*]
   axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 
 # Take the output stream's hold 15 ps early. Flat timing read -2.4 ps of
@@ -27,6 +38,15 @@ set_output_delay {*}$shift_reference -min 0 -add_delay [get_ports {axi_awready a
 # arrival, behind the late derate of the tile's own tree and a CIC clock
 # gate, 57 ps after the gather's register.
 set_output_delay {*}$shift_reference -min -15 [get_ports {out_valid out_data[*]}]
+
+# Aim the register read return 15 ps higher in setup. Its paths run from
+# the hop registers u_regs.group_hop across half the die, through five
+# repeaters, into u_regs.centre_read_result, and sign-off's extraction
+# reads 3 to 4% more capacitance on such wires than the flow's: sign-off
+# read -2.0 ps from group_hop[116] to centre_read_result[20] at SS where
+# the flow read +13.2 ps, and +5.2 ps in another run where the flow read
+# more than +17 ps.
+set_clock_uncertainty -setup [expr {20 + 15}] [get_pins {u_regs.centre_read_result*/CLK}]
 
 # Find the top chains' scan outputs that have no hold buffer at their end
 # yet. The chains end on the top's own registers, whose clock runs on
