@@ -15,10 +15,7 @@ tiles have 16 lanes and serve 64 coils. The converter ports carry those 16
 lanes, and the coils above 63 are outside the register map.
 
 Every figure below names the run that made it, as the table of runs lists it.
-Run ``rel11`` is the clean sign-off run of commit ``12122dc``. Its tile
-failed only the sign-off's RTL read, which commit ``1a6bf0c`` mends by
-declaring two arrays of the CIC packed, and that commit has not had its own
-sign-off run yet.
+Run ``rel13`` is the clean sign-off run of commit ``f39f8d2``, release 1.1.
 Figures of the top that rest on the SRAM's typical-only view are estimates
 (see Estimates).
 
@@ -33,13 +30,13 @@ Outline
      - Run
    * - block die
      - 1100.952 by 183.600 um
-     - ``rel11``
+     - ``rel13``
    * - block core
      - 1098.360 by 181.440 um, 1.08 um inside the die on every side
-     - ``rel11``
+     - ``rel13``
    * - tile die
      - 61.560 by 123.120 um, sixteen in one row along the south edge
-     - ``rel11``
+     - ``rel13``
    * - routing layers
      - M1 to M7 at the block, M1 to M6 in the tiles, M8 and M9 for supply
      -
@@ -51,7 +48,7 @@ Pins
 ----
 
 Signal pins lie on the die edge. Positions are in um from the south-west
-corner, read from the block's layout of run ``rel11``. The east edge has
+corner, read from the block's layout of run ``rel13``. The east edge has
 no pins.
 
 .. list-table::
@@ -66,12 +63,12 @@ no pins.
      - 256 (16 a lane)
      - south
      - M5
-     - x 16.3 to 1054.6, each lane's under its tile
+     - x 15.7 to 1054.1, each lane's under its tile
    * - ``adc_frame``
      - 16
      - south
      - M5
-     - x 18.9 to 1055.7
+     - x 19.5 to 1056.3
    * - ``scan_in[0:511]``, ``scan_out[0:511]``
      - 512 each (32 a tile)
      - south
@@ -81,7 +78,7 @@ no pins.
      - 1 each
      - south
      - M5
-     - x 549.8 and 540.5
+     - x 548.6 and 540.5
    * - ``clk``, ``rst_n``
      - 1 each
      - north
@@ -96,22 +93,22 @@ no pins.
      - 24 each
      - north
      - M5
-     - x 15.9 to 1074.7
+     - x 15.7 to 1074.9
    * - ``axi_*`` (AXI4-Lite)
      - 114
      - west
      - M4
-     - y 130.3 to 141.3
+     - y 130.8 to 142.0
    * - ``aclk_out``, ``arst_n``
      - 1 each
      - west
      - M4
-     - y 140.0 and 134.6
+     - y 140.8 and 135.9
    * - ``seq_strobe``, ``seq_gate``, ``seq_tag``
      - 1, 1, 7
      - west
      - M4
-     - y 130.2 to 146.8
+     - y 136.0 to 147.2
 
 Supply
 ------
@@ -168,24 +165,25 @@ port registers to match it.
    * - Figure
      - SS
      - FF
-   * - mean insertion delay of ``clk`` at the block's registers
-     - 512.0 ps
-     - 316.6 ps
+   * - mean insertion delay of ``clk`` at the registers of both levels
+     - 523.6 ps
+     - 334.0 ps
    * - mean insertion delay of ``aclk``
-     - 509.7 ps
-     - 314.9 ps
+     - 520.2 ps
+     - 324.3 ps
    * - lead of ``aclk_out`` over the AXI4-Lite port registers
-     - 26.7 ps
-     - 16.4 ps
+     - 29.2 ps
+     - 18.7 ps
    * - clock latency inside a tile, from its pin
-     - 203 ps
-     - 117 ps
+     - 207 ps
+     - 119 ps
 
 ``aclk_out`` is taken directly behind the divider's clock gate, ahead of the
 ``aclk`` tree. The AXI4-Lite master must run on it, and its own clock tree
 may take at most the lead above, or its paths into the block lose what the
-tree takes beyond it. The figures come from the routed block of run
-``rel11`` and rest on the SRAM's typical-only timing view, so they are
+tree takes beyond it. The figures come from the port-register skew check
+on the sign-off parasitics of run ``rel13`` (the tile's latency from the
+tile's sign-off) and rest on the SRAM's typical-only timing view, so they are
 estimates.
 
 Port budgets
@@ -195,7 +193,7 @@ The block's constraints (``drx_top_func.sdc`` and ``drx_top_shift.sdc`` in
 the hand-off folder) give each port the share of the period that lies
 outside the block. Each budget counts from the mean clock arrival at the
 block's registers, and every port register sits within 30 ps of its clock's
-mean arrival (at most 12.8 ps in run ``rel11``). Each input is assumed
+mean arrival (at most 15.2 ps in run ``rel13``). Each input is assumed
 driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF.
 
 .. list-table::
@@ -266,11 +264,11 @@ folder.
    * - Views
      - Largest difference at SS
      - Largest difference at FF
-   * - ``drx_tile`` of run ``rel11``
-     - 0.26 ps
-     - 0.18 ps
-   * - ``drx_top`` of run ``rel11``
-     - 0.97 ps
+   * - ``drx_tile`` of run ``rel13``
+     - 0.29 ps
+     - 0.27 ps
+   * - ``drx_top`` of run ``rel13``
+     - 1.03 ps
      - 0.60 ps
 
 Resets
@@ -319,14 +317,14 @@ Both pins are at the centre of the south edge.
      - Run
    * - tile chains
      - 32 a tile, 512 in all
-     - 220 to 308
+     - 223 to 315
      - ``scan_in[0:511]``, ``scan_out[0:511]``, south
-     - ``rel11``
+     - ``rel13``
    * - top chains
      - 24
-     - 345 to 395
+     - 323 to 392
      - ``scan_in[512:535]``, ``scan_out[512:535]``, north
-     - ``rel11``
+     - ``rel13``
 
 No chain is longer than 500 flops. The chains of the ASAP7 scan flops invert
 at every stage, so a chain with an odd count of flops returns its input
@@ -338,7 +336,7 @@ Power and IR drop
 
 Power is taken on the testbench's sustained workload (every coil at
 375 MS/s in and 5 MS/s out) at TT, from the sign-off runs of run
-``rel11``. The static drop is shared out between the levels: 1% a rail
+``rel13``. The static drop is shared out between the levels: 1% a rail
 inside a tile from its M6 pins and 2% at the block from the M9 straps, with
 ideal supplies at those pins. Your own drop to the M9 straps comes on top.
 
@@ -351,17 +349,17 @@ ideal supplies at those pins. Your own drop to the M9 straps comes on top.
      - Run
    * - power on the workload
      - 16.8 mW
-     - 328.1 mW for the block, of which 268.3 mW is the sixteen tiles and
+     - 329.4 mW for the block, of which 269.0 mW is the sixteen tiles and
        32.7 mW the ten SRAMs
-     - ``rel11``
+     - ``rel13``
    * - static drop, ``VDD``
-     - 0.40% (2.8 mV), limit 1%
-     - 1.34% (9.4 mV), limit 2%
-     - ``rel11``
+     - 0.52% (3.6 mV), limit 1%
+     - 1.35% (9.4 mV), limit 2%
+     - ``rel13``
    * - static drop, ``VSS``
-     - 0.39% (2.7 mV), limit 1%
-     - 1.39% (9.7 mV), limit 2%
-     - ``rel11``
+     - 0.42% (2.9 mV), limit 1%
+     - 1.39% (9.8 mV), limit 2%
+     - ``rel13``
 
 The top's figure counts each tile with the 16.8 mW of the tile's own run,
 and each SRAM at its typical view's power, about 0.14 mW behind its clock

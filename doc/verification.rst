@@ -256,12 +256,19 @@ this size. The table gives the reason for each. Offsets are in cycles after
 Known weaknesses
 ----------------
 
-In the release 1.1 design the first draws catch 90% of the tile's mutants
-and 26 of 30 of the top's (run ``rel11`` and the function checks before it).
-A new survivor of the top's draw loads an SRAM's read register after a
-write as well as after a read (``drx_sram_256x64.sv``, line 38), which no
-port sees, because nothing reads that register after a write. The bench is
-locked, and no test was added for it.
+In the release 1.1 run ``rel13`` the sign-off's draws catch 90% of the
+tile's mutants and 90% of its control mutants, and at the top 28 of 30
+(93%) and 16 of 20 control mutants (80%). Two more of the top's draw were
+proved equivalent: ``!write_here[bank]`` stuck at 1 in the coefficient
+store's read select (``drx_coef_store.sv``, line 54), and the SRAM wrapper's
+read register loaded after a write as well as after a read
+(``drx_sram_256x64.sv``, line 38), which no port sees because nothing reads
+that register after a write. Run ``rel11`` drew 26 of 30 at the top, with
+the second of these among its survivors. The top's two survivors in
+``rel13`` lie in tile logic: a reset leaf stuck at 1 in the tile's input
+shift (``drx_tile.sv``, line 68) and one resampler queue bit stuck at 0 in
+a coil's load (``drx_farrow.sv``, line 268). Neither has been analysed for
+visibility; the bench is locked, and no test was added for them.
 
 On the previous bench the draw with ``--seed 2`` caught 24 of 30 of the
 tile's mutants, below the bar of 85%, and 16 of 20. Two of its survivors were
