@@ -156,8 +156,7 @@ Run ``rel13``: commit ``f39f8d2``, release 1.1
 ----------------------------------------------
 
 The same command on a fresh clone of ``f39f8d2``, with an empty build
-folder and an empty home, started at 17:56. Its items up to the top's release run, which was still
-running when this was written, all passed:
+folder and an empty home, started at 17:56 and took 199 minutes. Every item passed:
 
 .. code-block:: text
 
@@ -182,7 +181,7 @@ running when this was written, all passed:
    equiv-top            PASS          0.2  
    handoff              PASS          0.3  
    release-drx_tile     PASS         17.0  SIGNOFF PASS drx_tile: 28 passed; not applicable: frozen, ma
-   release-drx_top      running 
+   release-drx_top      PASS         69.5  SIGNOFF PASS drx_top: 30 passed; not applicable: frozen, ant
 
 The top's layout is the one of run ``eco-rel12``, byte for byte in its
 DEF. Its figures:

@@ -69,4 +69,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-24,rel12,drx_top,signoff,-2.0,-2.0,+1.7,0,0,5951.0,40743,-,clean make signoff with release of d4982c0; 329.39 mW; failed slack (group_hop[116] to centre_read_result[20]); flat timing -2.4 ps setup at SS and -4.1 ps shift hold at FF on axi_bresp[0]
 2026-12-24,eco-rel12,drx_top,11_eco,+4.8,0,+1.7,0,0,-,-,-,ECO of f39f8d2 on rel12's layouts; signoff --only slack; flat timing +4.1 ps setup at SS and +2.0 ps hold at FF in both modes
 2026-12-24,rel13,drx_tile,signoff,+30.9,0,+6.9,0,0,5178.5,25701,9253,clean make signoff with release of f39f8d2; release 1.1; 16.81 mW; whole sign-off and release run passed
-2026-12-24,rel13,drx_top,signoff,+4.8,0,+1.7,0,0,5950.6,40744,-,clean make signoff with release of f39f8d2; release 1.1; 329.39 mW; flat timing +4.1/+2.0 ps; release run of the top still running when recorded
+2026-12-24,rel13,drx_top,signoff,+4.8,0,+1.7,0,0,5950.6,40744,-,clean make signoff with release of f39f8d2; release 1.1; 329.39 mW; flat timing +4.1/+2.0 ps; whole sign-off and release run passed

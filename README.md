@@ -11,12 +11,11 @@ tile it serves 64 coils.
 
 ![Routed drx_top](doc/images/drx_top.png)
 
-Release 1.1, for power on the sustained workload, is built at commit
+Release 1.1, for power on the sustained workload, is signed off at commit
 `f39f8d2`. One `make signoff SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`, from a
 fresh clone of that commit with an empty build folder and an empty home,
-gave SIGNOFF PASS for `drx_tile` and `drx_top` in the whole run and for
-the tile in its release run (the top's release run had not ended when this
-was written), the power goals among them, and passed every check of
+gave SIGNOFF PASS for `drx_tile` and `drx_top` in the whole run and in the
+release run of each, the power goals among them, and passed every check of
 the project's own, flat timing across the hierarchy among them (run
 `rel13`, recorded in `runs/2026-12-24-release-1.1.rst`, figures in
 `runs/signoff.csv`). The two clean runs before it failed: `rel11` (commit
