@@ -34,6 +34,7 @@
       "rtl/common/drx_sram_256x64.sv",
       "rtl/top/drx_top_pkg.sv",
       "rtl/top/drx_axi_slave.sv",
+      "rtl/top/drx_revision.sv",
       "rtl/top/drx_regs.sv",
       "rtl/top/drx_seq_timing.sv",
       "rtl/top/drx_coef_store.sv",
@@ -41,6 +42,7 @@
       "rtl/top/drx_sample_buffer.sv",
       "rtl/top/drx_out_gather.sv",
       "rtl/top/drx_top.sv",
+      "tests/models/tie_cells.v",
       "tb/drx_bench_pkg.sv",
       "tb/drx_tb.sv"
     ],

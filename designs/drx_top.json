@@ -17,6 +17,7 @@
     "rtl/tile/drx_tile.sv",
     "rtl/top/drx_top_pkg.sv",
     "rtl/top/drx_axi_slave.sv",
+    "rtl/top/drx_revision.sv",
     "rtl/top/drx_regs.sv",
     "rtl/top/drx_seq_timing.sv",
     "rtl/top/drx_coef_store.sv",

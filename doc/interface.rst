@@ -248,6 +248,12 @@ does not allow (an address outside it, a write to a read-only word, a read of
 a write-only word, a write with any strobe low) gets SLVERR and has no
 effect, and a read then returns 0.
 
+The metal revision in bits 7:0 of ``ID`` counts changes made in the metal
+layers alone. It reads 0x01 in this release, and a later metal-only change
+sets it to the next value. Each bit is driven by one of two tie cells, one
+of each value, placed side by side, so that the change moves the bit's wire
+from one cell to the other.
+
 .. list-table::
    :header-rows: 1
 
@@ -260,7 +266,7 @@ effect, and a read then returns 0.
      - ``ID``
      - read
      - 0x44525801
-     - block identification
+     - bits 31:8 block name 0x445258, bits 7:0 metal revision (0x01)
    * - 0x0004
      - ``STATUS``
      - read

@@ -122,6 +122,7 @@ module drx_regs
   logic                         serve_read;
   logic                         serve_nco_read;
   logic [31:0]                  register_value;
+  logic [7:0]                   revision;
   logic [31:0]                  holding;
   logic                         centre_write_done;
   logic                         centre_write_error;
@@ -316,10 +317,17 @@ module drx_regs
     end
   end
 
+  // metal revision of the identification register
+  drx_revision #(
+    .VALUE (METAL_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // select a register for reading
   always_comb begin
     case (read_kind)
-      READ_ID: register_value = BLOCK_ID;
+      READ_ID: register_value = {BLOCK_NAME, revision};
       READ_STATUS: register_value = {29'd0, swap_pending, active_bank, readout_open};
       READ_LOST: register_value = lost_count;
       READ_ISSUED: register_value = issued_count;

@@ -18,8 +18,10 @@ package drx_top_pkg;
   // copies of the buffers' read-valid flag, each gating 16 bits
   localparam int VALID_COPIES = 4;
 
-  // identification
-  localparam logic [31:0] BLOCK_ID = 32'h44525801;
+  // identification, with the metal revision in bits 7:0
+  localparam logic [23:0] BLOCK_NAME = 24'h445258;
+  localparam logic [7:0] METAL_REVISION = 8'h01;
+  localparam logic [31:0] BLOCK_ID = {BLOCK_NAME, METAL_REVISION};
 
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
