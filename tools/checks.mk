@@ -30,7 +30,8 @@ POPPY ?= poppy
 RESET_X := $(CHECKS)/reset_x
 RESET_X_RTL = $(sort $(wildcard rtl/common/*.sv)) rtl/tile/drx_tile_pkg.sv \
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv))) rtl/top/drx_top_pkg.sv \
-  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x64.v
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
+  tests/models/tie_cells.v
 RESET_X_SIM = timeout 600 $(POPPY) sim --timescale 1ps/1ps --threads $(CHECK_THREADS) \
   --build-threads $(CHECK_THREADS) --top reset_x_tb --seed 1
 

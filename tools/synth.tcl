@@ -57,6 +57,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# keep both tie cells of each metal revision bit, the unused one too
+set ties [concat [get_cells -quiet -hierarchical *.u_tie_high] [get_cells -quiet -hierarchical *.u_tie_low]]
+puts "keeping [llength $ties] revision tie cells"
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Aim 5% beyond the layout's late derate, for what placement, the clock tree
