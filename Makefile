@@ -165,6 +165,33 @@ clean-tile:
 
 include $(wildcard flow/top/top.mk)
 
+# ---------------------------------------------------------------------------
+# spare cells of the final layouts, and the check's bad input
+
+.PHONY: check-spares check-spares-tile check-spares-top check-spares-bad
+SPARES := $(BUILD)/spares
+
+check-spares: check-spares-bad check-spares-tile check-spares-top
+
+$(SPARES)/drx_tile_spares.tsv: $(TILE)/11_eco.done checks/spares.py checks/layout_db.py
+	@mkdir -p $(SPARES)
+	python3 checks/spares.py tile $(TILE)/final.def --map $@
+
+$(SPARES)/drx_top_spares.tsv: $(TOP)/11_eco.done checks/spares.py checks/layout_db.py
+	@mkdir -p $(SPARES)
+	python3 checks/spares.py top $(TOP)/final.def --lef $(TILE_LEF) --map $@ --revision $(SPARES)/drx_top_revision.tsv
+
+check-spares-tile: $(SPARES)/drx_tile_spares.tsv
+check-spares-top: $(SPARES)/drx_top_spares.tsv
+
+# A register 160 um from the only cluster must fail.
+check-spares-bad:
+	@if python3 checks/spares.py tile tests/cases/spares/far.def > $(BUILD)/spares_bad.log 2>&1; then \
+	  echo "FAIL  the spare check passed a register 160 um from the only cluster"; exit 1; fi
+	@grep -q 'reg_far at 160.4 um' $(BUILD)/spares_bad.log || \
+	  { echo "FAIL  the spare check failed without naming the far register"; cat $(BUILD)/spares_bad.log; exit 1; }
+	@echo "PASS  the spare check fails on a register 160 um from the only cluster"
+
 # the project's own checks, equivalence and continuous integration
 include tools/checks.mk
 include tools/equiv.mk

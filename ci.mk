@@ -19,6 +19,7 @@ ci-checks:
 	bash checks/test_flow_gate.sh
 	python3 checks/test_floorplan.py
 	python3 checks/test_power_breakdown.py
+	$(MAKE) check-spares-bad
 	$(MAKE) reset-x
 
 # lock, design, bench, coverage and mutants at both levels
@@ -49,6 +50,7 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	python3 checks/floorplan.py tile $(BUILD)/drx_tile
 	python3 checks/floorplan.py top $(BUILD)/drx_top
+	$(MAKE) check-spares-tile check-spares-top
 
 # the flow's last netlist against the RTL
 ci-equiv: ci-flow

@@ -510,19 +510,30 @@ class Level:
             if straight != TILES * TILE_CHAINS:
                 problems.append(f"{straight} of {TILES * TILE_CHAINS} tile chains go straight to their ports")
 
-        # every flop on a chain
-        loose = sorted(flops - chained)
+        # Spare flops are named as spares and have their clock tied low. Any
+        # other flop off the chains is a fault.
+        spares = set()
+        for inst in flops:
+            net = design.inst_pins.get(inst, {}).get("CLK")
+            found = design.driver(net, self.lef) if net else None
+            if (inst.startswith("spare_") and found and found[0] != "PIN"
+                    and design.components[found[0]]["master"].startswith("TIELO")):
+                spares.add(inst)
+
+        # every other flop on a chain
+        loose = sorted(flops - chained - spares)
         if loose:
-            problems.append(f"{len(loose)} of {len(flops)} flops on no chain: {listing(loose, 3)}")
+            problems.append(f"{len(loose)} of {len(flops) - len(spares)} flops on no chain: {listing(loose, 3)}")
         if problems:
             self.report.result(False, name, f"{faults(problems)}: {listing(problems)}")
             return
         text = (f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops (limit {CHAIN_LIMIT}) "
-                f"hold all {len(flops)} flops, both ends on the {tile_edge} edge")
+                f"hold all {len(flops) - len(spares)} flops, both ends on the {tile_edge} edge")
         if first_stages:
             text += f", none ends on one of the {len(first_stages)} synchronizer first stages"
         if self.level == "top":
             text += f", and the {TILES * TILE_CHAINS} tile chains go straight to their ports"
+        text += f"; {len(spares)} spare flops with the clock tied low stand off the chains"
         self.report.result(True, name, text)
 
     # routing layers of the flow's settings

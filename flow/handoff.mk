@@ -82,6 +82,12 @@ $(eval $(call handoff_file,drx_top,clone_report.tsv,$(INTEGRATION)/clone_report.
 $(eval $(call handoff_file,drx_top,views_check.txt,$(VIEWS_CHECK)/views_check.txt,$(VIEWS_CHECK)/views_check.txt))
 $(eval $(call handoff_file,drx_top,views_check.tsv,$(VIEWS_CHECK)/views_check.tsv,$(VIEWS_CHECK)/views_check.tsv))
 
+# Each level's spare map, and the block's metal revision cells, from the
+# check of the spares on the final layouts.
+$(eval $(call handoff_file,drx_tile,spares.tsv,$(SPARES)/drx_tile_spares.tsv,$(SPARES)/drx_tile_spares.tsv))
+$(eval $(call handoff_file,drx_top,spares.tsv,$(SPARES)/drx_top_spares.tsv,$(SPARES)/drx_top_spares.tsv))
+$(eval $(call handoff_file,drx_top,revision.tsv,$(SPARES)/drx_top_revision.tsv,$(SPARES)/drx_top_spares.tsv))
+
 # Each level's power on the sustained workload, as the power check of its
 # last whole sign-off run found it. A report without the figure fails.
 HANDOFF_SIGNOFF_drx_tile ?= $(BUILD)/signoff/drx_tile
@@ -252,6 +258,7 @@ $(eval $(call signoff_item,drx_top,drx_tile,$$(MAKE) finish-top gds-top views-bl
 $(eval $(call signoff_item,signoff-drx_tile,drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_tile))
 $(eval $(call signoff_item,signoff-drx_top,drx_top,$$(SIGNOFF) run signoff/drx_top.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_top))
 $(eval $(call signoff_item,check-floorplan,drx_top,$$(MAKE) check-floorplan))
+$(eval $(call signoff_item,check-spares,drx_top,$$(MAKE) check-spares))
 $(eval $(call signoff_item,reset-x,,$$(MAKE) reset-x))
 $(eval $(call signoff_item,scan-shift,drx_top,$$(MAKE) scan-shift))
 $(eval $(call signoff_item,integration-sources,drx_top,$$(MAKE) integration-sources))
@@ -284,7 +291,7 @@ endef
 signoff:
 	@echo "sign-off of drx_tile and drx_top, results in $(SIGNOFF_RESULTS)"
 	rm -rf $(SIGNOFF_RESULTS)
-	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(TILE) $(TOP) $(HANDOFF) $(CHECKS) $(INTEGRATION) $(VIEWS_CHECK) $(EQUIV))
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(TILE) $(TOP) $(HANDOFF) $(CHECKS) $(SPARES) $(INTEGRATION) $(VIEWS_CHECK) $(EQUIV))
 	@mkdir -p $(SIGNOFF_RESULTS)
 	@{ git rev-parse --short HEAD 2>/dev/null || echo unknown; } > $(SIGNOFF_RESULTS)/commit
 	@if [ -n "$$(git --no-optional-locks status --porcelain --untracked-files=no 2>/dev/null)" ]; then echo "with local changes" >> $(SIGNOFF_RESULTS)/commit; fi

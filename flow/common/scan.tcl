@@ -333,7 +333,7 @@ proc remove_unloaded_repeaters {} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {[repeater_kind [$inst getMaster]] eq "" || [$inst isFixed]} {
+      if {[repeater_kind [$inst getMaster]] eq "" || [$inst isFixed] || [$inst isDoNotTouch]} {
         continue
       }
       set output [signal_net $inst 1]
@@ -369,10 +369,27 @@ proc check_south_chains {report inputs outputs limit} {
     incr chained $count
     lappend lines [format "%-14s %-15s %4d flops  output at x %.2f um" $input $output $count [expr {$x / 1000.0}]]
   }
-  set flops [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+  lassign [count_scan_flops] flops spares
   if {$chained != $flops} {
     error "$chained of $flops flops are on chains"
   }
-  lappend lines "$chained flops on [llength $inputs] chains"
+  lappend lines "$chained flops on [llength $inputs] chains, and $spares spare flops off them"
   write_report $report $lines
+}
+
+# the scan flops of the design and the spare flops, which stay off the chains
+proc count_scan_flops {} {
+  set flops 0
+  set spares 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } else {
+      incr flops
+    }
+  }
+  list $flops $spares
 }

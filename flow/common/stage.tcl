@@ -136,6 +136,7 @@ proc write_figures {name {more {}}} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set cells 0
   set flops 0
+  set spares 0
   set cell_area 0.0
   set tap_area 0.0
   foreach inst [$block getInsts] {
@@ -150,7 +151,9 @@ proc write_figures {name {more {}}} {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[string match SDFH* [$master getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } elseif {[string match SDFH* [$master getName]]} {
       incr flops
     }
   }
@@ -175,6 +178,7 @@ proc write_figures {name {more {}}} {
   write_report $name [concat $lines [list \
     "cells $cells" \
     "flops $flops" \
+    "spare_cells $spares" \
     [format "cell_area_um2 %.1f" $cell_area] \
     [format "core_area_um2 %.1f" $core_area] \
     [format "utilization_pct %.1f" [expr {100 * ($cell_area + $tap_area) / $core_area}]]] $more]

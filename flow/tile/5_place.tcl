@@ -10,6 +10,11 @@ global_placement -timing_driven -density [placement_density]
 # each copy placed among the loads that it takes over
 source flow/common/clone.tcl
 
+# Put spare clusters 14 um apart, so that every register lies within 20 um
+# of all the cells of one cluster once they are legalized.
+source flow/common/spares.tcl
+insert_spare_clusters 14 14
+
 # buffer the ports, then repair slew, load and setup on placed wires
 estimate_parasitics -placement
 buffer_ports

@@ -13,6 +13,13 @@ release_anchors
 # each copy placed among the loads that it takes over
 source flow/common/clone.tcl
 
+# Put spare clusters on a grid of 26 by 20 um over the cells that hold
+# registers, so that every register lies within 30 um of all the cells of
+# one cluster once they are legalized.
+source flow/common/spares.tcl
+insert_spare_clusters 26 20
+pair_revision_ties
+
 # buffer the ports, then repair slew, load and setup on placed wires
 estimate_parasitics -placement
 buffer_ports

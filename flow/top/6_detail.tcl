@@ -37,11 +37,11 @@ foreach chain [trace_chains $inputs $outputs] {
   incr chained $count
   lappend lines [format "%-16s %-17s %4d flops  output at x %.2f um" $input $output $count [expr {$x / 1000.0}]]
 }
-set flops [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+lassign [count_scan_flops] flops spares
 if {$chained != $flops} {
   error "$chained of $flops flops are on chains"
 }
-lappend lines "$chained flops on [llength $inputs] chains"
+lappend lines "$chained flops on [llength $inputs] chains, and $spares spare flops off them"
 write_report 6_detail_chains.txt $lines
 
 # time the placed top

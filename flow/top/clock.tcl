@@ -436,7 +436,8 @@ proc register_clock_pins {} {
   set aclk_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set pin [inst_pin [$inst getName] CLK]
