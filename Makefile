@@ -1,6 +1,7 @@
 # dotterel-drx build
 
 include tools/tools.mk
+include tools/correlation.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile gds-tile views-tile picture-tile clean-tile
@@ -79,7 +80,7 @@ $(eval $(call layout_stage,$(TILE),flow/tile,6_detail,5_place.odb,,$(TILE_SDC),$
 $(eval $(call layout_stage,$(TILE),flow/tile,7_cts,6_detail.odb,,$(TILE_SDC),$(TILE_VT)))
 $(eval $(call layout_stage,$(TILE),flow/tile,8_groute,7_cts.odb,,$(TILE_SDC),$(TILE_VT)))
 $(eval $(call layout_stage,$(TILE),flow/tile,9_droute,8_groute.odb,,$(TILE_SDC),$(TILE_VT)))
-$(eval $(call layout_stage,$(TILE),flow/tile,10_finish,9_droute.odb,,$(TILE_SDC),$(TILE_VT)))
+$(eval $(call layout_stage,$(TILE),flow/tile,10_finish,9_droute.odb,$(FINAL_TIMING_INPUTS),$(TILE_SDC),$(TILE_VT)))
 $(eval $(call picture,$(TILE),6_detail,$(TILE_VT)))
 
 # The ECO runs on the finished tile and rewrites its final files only where
@@ -89,7 +90,7 @@ ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 
 $(TILE)/11_eco.sum: $(TILE)/10_finish.odb FORCE
-	$(call stamp,$@,$(TILE)/10_finish.odb flow/tile/11_eco.tcl $(wildcard flow/common/*.tcl) $(TILE_SDC),$(PNR_VERSION) $(TILE_VT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call stamp,$@,$(TILE)/10_finish.odb flow/tile/11_eco.tcl $(wildcard flow/common/*.tcl) $(FINAL_TIMING_INPUTS) $(TILE_SDC),$(PNR_VERSION) $(EXTRACT_VERSION) $(TILE_VT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(TILE)/11_eco.done: $(TILE)/11_eco.sum
 	@echo "stage 11_eco, log in $(TILE)/logs/11_eco.log"

@@ -94,6 +94,66 @@ proc save_stage {stage} {
   write_def $::env(FLOW_BUILD)/$stage.def
 }
 
+# Extract the final layout in OpenROAD, as sign-off does, and read the SPEF
+# at each corner. The router's own extraction is a different engine, and no
+# option of it came near sign-off's: on the same layout it read 10% less
+# coupling on M6, so 3 to 5% less capacitance on the top's long wires, and
+# more on M2. That left the top's final setup up to 15.5 ps better than
+# sign-off's. OpenROAD cannot read the router's database, so the layout goes
+# over as the final DEF and LEF written from the database.
+proc extract_final {} {
+  set build $::env(FLOW_BUILD)
+  if {![info exists ::env(FLOW_EXTRACT_RUN)] || $::env(FLOW_EXTRACT_RUN) eq ""} {
+    error "FLOW_EXTRACT_RUN names no command for the final extraction, see tools/correlation.mk"
+  }
+  set folder $build/extraction
+  file delete -force $folder
+  file mkdir $folder
+  write_lef $folder/final.lef
+
+  # write the extraction script, the technology LEF first
+  set lefs [lsort [glob $folder/final*.lef]]
+  set script [open $folder/extract.tcl w]
+  puts $script [list source [file normalize flow/common/stage.tcl]]
+  puts $script [list extract_as_signoff $lefs [file normalize $build/final.def] [file normalize $build/final.spef]]
+  close $script
+
+  puts "extracting $build/final.def, log in $folder/extract.log"
+  if {[catch {exec {*}$::env(FLOW_EXTRACT_RUN) $folder/extract.tcl > $folder/extract.log 2>@1} message]} {
+    error "final extraction failed, see $folder/extract.log: $message"
+  }
+  read_spef -corner ss $build/final.spef
+  read_spef -corner ff $build/final.spef
+  time_as_signoff
+}
+
+# Take the router's timing settings that make it read the final parasitics
+# as sign-off does. They live with the tools, since they name the router's
+# own commands.
+proc time_as_signoff {} {
+  if {![info exists ::env(FLOW_ROUTER_TIMING)] || ![file isfile $::env(FLOW_ROUTER_TIMING)]} {
+    error "FLOW_ROUTER_TIMING names no file of timing settings, see tools/correlation.mk"
+  }
+  source $::env(FLOW_ROUTER_TIMING)
+}
+
+# OpenROAD's extraction with sign-off's settings: the cuts take the kit's
+# resistances, whatever the LEF gives them, and the rules hold one model,
+# which serves every corner.
+proc extract_as_signoff {lefs def spef} {
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  read_def $def
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+
 # Aim placement 6 points over the present utilization, which leaves room
 # around every cell for the buffers and sizes of timing repair.
 proc placement_density {} {

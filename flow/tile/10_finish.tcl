@@ -31,20 +31,17 @@ set inputs [lmap port [get_ports {scan_in[*]}] { get_name $port }]
 set outputs [lmap port [get_ports {scan_out[*]}] { get_name $port }]
 check_south_chains 10_finish_chains.txt $inputs $outputs $::env(FLOW_CHAIN_LIMIT)
 
-# Write the database, DEF and netlist before extraction, which drops the
-# router's patches. The netlist leaves out the fillers, which have no pins.
+# Write the database, DEF and netlist, which the extraction reads. The
+# netlist leaves out the fillers, which have no pins.
 save_stage 10_finish
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
 
-# Extract once, since the kit has one set of rules, and read the file for
-# each corner on its own, because one reading for both left fast-corner
-# hold a few ps off sign-off's.
-extract_parasitics
-write_spef $build/final.spef
-read_spef -corner ss $build/final.spef
-read_spef -corner ff $build/final.spef
+# Extract once, as sign-off does, since the kit has one set of rules, and
+# read the file for each corner on its own, because one reading for both
+# left fast-corner hold a few ps off sign-off's.
+extract_final
 
 # time the finished tile at both corners
 report_to 10_finish_timing.txt {report_worst_slack -max}

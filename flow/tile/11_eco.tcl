@@ -13,10 +13,7 @@ read_constraints
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
-extract_parasitics
-write_spef $build/final.spef
-read_spef -corner ss $build/final.spef
-read_spef -corner ff $build/final.spef
+extract_final
 
 # take the aims of the repair from the run, 0 ps unless it asks for more
 set setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
@@ -108,10 +105,7 @@ save_stage 11_eco
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
-extract_parasitics
-write_spef $build/final.spef
-read_spef -corner ss $build/final.spef
-read_spef -corner ff $build/final.spef
+extract_final
 
 lassign [timing_state] setup hold limits
 set after [format "setup %.1f ps at SS, hold %.1f ps at FF, %d broken limits" $setup $hold $limits]

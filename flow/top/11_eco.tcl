@@ -11,11 +11,8 @@ open_top_corners 10_finish
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
-extract_parasitics
-write_spef $build/final.spef
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-read_spef -corner ss $build/final.spef
-read_spef -corner ff $build/final.spef
+extract_final
 
 # Time the AXI4-Lite ports' hold from clk's mean arrival as well, as the
 # shift mode does, since the flow times the functional mode alone and the
@@ -38,15 +35,6 @@ set_output_delay {*}$shift_reference -min -25 -add_delay [get_ports {axi_awready
 # arrival, behind the late derate of the tile's own tree and a CIC clock
 # gate, 57 ps after the gather's register.
 set_output_delay {*}$shift_reference -min -15 [get_ports {out_valid out_data[*]}]
-
-# Aim the register read return 15 ps higher in setup. Its paths run from
-# the hop registers u_regs.group_hop across half the die, through five
-# repeaters, into u_regs.centre_read_result, and sign-off's extraction
-# reads 3 to 4% more capacitance on such wires than the flow's: sign-off
-# read -2.0 ps from group_hop[116] to centre_read_result[20] at SS where
-# the flow read +13.2 ps, and +5.2 ps in another run where the flow read
-# more than +17 ps.
-set_clock_uncertainty -setup [expr {20 + 15}] [get_pins {u_regs.centre_read_result*/CLK}]
 
 # Find the top chains' scan outputs that have no hold buffer at their end
 # yet. The chains end on the top's own registers, whose clock runs on
@@ -170,10 +158,7 @@ save_stage 11_eco
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
-extract_parasitics
-write_spef $build/final.spef
-read_spef -corner ss $build/final.spef
-read_spef -corner ff $build/final.spef
+extract_final
 
 lassign [timing_state] setup hold limits
 set after [format "setup %.1f ps at SS, hold %.1f ps at FF, %d broken limits" $setup $hold $limits]

@@ -88,7 +88,7 @@ $(TOP)/%.odb: export TOP_SRAM_LIB := $(SRAM_LIB)
 $(eval $(call layout_stage,$(TOP),flow/top,7_cts,6_detail.odb,$(TOP_LATE_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
 $(eval $(call layout_stage,$(TOP),flow/top,8_groute,7_cts.odb,$(TOP_LATE_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
 $(eval $(call layout_stage,$(TOP),flow/top,9_droute,8_groute.odb,$(TOP_LATE_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
-$(eval $(call layout_stage,$(TOP),flow/top,10_finish,9_droute.odb,$(TOP_LATE_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
+$(eval $(call layout_stage,$(TOP),flow/top,10_finish,9_droute.odb,$(TOP_LATE_SCRIPTS) $(FINAL_TIMING_INPUTS),$(TOP_SDC),$(TOP_VT)))
 $(TOP)/7_cts.sum $(TOP)/8_groute.sum $(TOP)/9_droute.sum $(TOP)/10_finish.sum: $(TOP_CORNER_LIBS)
 
 # The ECO runs on the finished top and rewrites its final files only where
@@ -98,14 +98,13 @@ $(TOP)/7_cts.sum $(TOP)/8_groute.sum $(TOP)/9_droute.sum $(TOP)/10_finish.sum: $
 # Hold aims 4 ps higher, because flat timing read the hold from the tiles'
 # word port into the sample buffers 1.3 ps worse than the tiles' views did
 # (-1.0 against +0.3 ps at FF), from the derate on the tiles' own trees.
-# Setup aims 10 ps higher, because sign-off read the register read path
-# from u_regs.group_hop to u_regs.centre_read_result 6.8 ps worse than the
-# flow's own extraction (-6.0 against +0.8 ps at SS).
-TOP_ECO_SETUP_MARGIN ?= 10
+# Setup aims 3 ps higher, the bound within which the final timing of the
+# flow follows sign-off's.
+TOP_ECO_SETUP_MARGIN ?= 3
 TOP_ECO_HOLD_MARGIN ?= 4
 
 $(TOP)/11_eco.sum: $(TOP)/10_finish.odb FORCE
-	$(call stamp,$@,$(TOP)/10_finish.odb flow/top/11_eco.tcl $(TOP_LATE_SCRIPTS) $(wildcard flow/common/*.tcl) $(TOP_SDC),$(PNR_VERSION) $(TOP_VT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS))
+	$(call stamp,$@,$(TOP)/10_finish.odb flow/top/11_eco.tcl $(TOP_LATE_SCRIPTS) $(wildcard flow/common/*.tcl) $(FINAL_TIMING_INPUTS) $(TOP_SDC),$(PNR_VERSION) $(EXTRACT_VERSION) $(TOP_VT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS))
 
 $(TOP)/11_eco.done: $(TOP)/11_eco.sum
 	@echo "stage 11_eco, log in $(TOP)/logs/11_eco.log"
