@@ -195,6 +195,7 @@ check-spares-bad:
 
 # the project's own checks, equivalence and continuous integration
 include tools/checks.mk
+include tools/bench.mk
 include tools/equiv.mk
 include ci.mk
 include tools/integration.mk

@@ -20,6 +20,7 @@ ci-checks:
 	python3 checks/test_floorplan.py
 	python3 checks/test_power_breakdown.py
 	$(MAKE) check-spares-bad
+	$(MAKE) bench-revision
 	$(MAKE) reset-x
 
 # lock, design, bench, coverage and mutants at both levels

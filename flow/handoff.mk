@@ -260,6 +260,8 @@ $(eval $(call signoff_item,signoff-drx_top,drx_top,$$(SIGNOFF) run signoff/drx_t
 $(eval $(call signoff_item,check-floorplan,drx_top,$$(MAKE) check-floorplan))
 $(eval $(call signoff_item,check-spares,drx_top,$$(MAKE) check-spares))
 $(eval $(call signoff_item,reset-x,,$$(MAKE) reset-x))
+$(eval $(call signoff_item,bench-revision,,$$(MAKE) bench-revision))
+$(eval $(call signoff_item,formal-mutants,,$$(MAKE) formal-mutants))
 $(eval $(call signoff_item,scan-shift,drx_top,$$(MAKE) scan-shift))
 $(eval $(call signoff_item,integration-sources,drx_top,$$(MAKE) integration-sources))
 $(eval $(call signoff_item,flat-timing,integration-sources,$$(MAKE) -o integration-sources flat-timing))

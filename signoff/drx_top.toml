@@ -67,3 +67,10 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 [[goal]]
 figure = "power_mw"
 max = 330
+
+# The identification register with this release's metal revision, which
+# the bench of the specification reads as a whole word only.
+[[extra_bench]]
+top = "drx_revision_tb"
+files = ["tests/bench/drx_revision_tb.sv"]
+plusargs = ["+revision=1"]
