@@ -368,6 +368,98 @@ hand-off folder of each level holds its power broken down by unit and cell
 class (``drx_tile_power.tsv``, ``drx_top_power.tsv``). In run ``first-signoff`` the worst drop of the
 top lay at the coefficient SRAMs at the centre of the spine.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells, so that a later functional
+change can be made in the metal and via layers alone, on the base layers
+of this release. The clusters are placed after global placement and
+before the clock tree, on a grid over the cells that hold registers, and
+legalized with the rest. Each cluster holds these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Masters
+     - Use in a fix
+   * - 2 inverters
+     - ``INVx1``, ``INVx3``
+     - an inverted condition, or a stronger drive for a new load
+   * - 2 buffers
+     - ``BUFx2``, ``BUFx4``
+     - a delayed copy, or a longer wire to a far register
+   * - 4 gates of two inputs
+     - 2 ``NAND2x1``, 2 ``NOR2x1``
+     - an added term of an enable or a clear
+   * - 2 gates of three inputs
+     - ``AOI21x1``, ``OAI21x1``
+     - a select or a set-clear pair in one stage
+   * - 2 parity gates
+     - ``XOR2x1``, ``XNOR2x1``
+     - a compare, a toggle or a count bit
+   * - 1 scan flop
+     - ``SDFHx1``
+     - a new register of state or a delay stage
+
+The mix follows the control logic around the registers: most fixes of a
+state machine, an enable or a flag need an inversion, one or two gates of
+two or three inputs and at most one new register, and a compare or a
+counter bit needs a parity gate. Every cell is of the LVT flavour and at
+least x1 in size, as the rest of the logic.
+
+One ``TIELOx1`` a cluster ties every input of the cluster's cells low, the
+flop's clock too, and every output is open. The cells are named
+``spare_NNN_KIND`` (cluster ``NNN``), and are kept from timing repair. The
+hand-off folder of each level holds its spare map (``spares.tsv``), with
+each cluster's place and cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - drx_tile
+     - drx_top
+     - Run
+   * - clusters
+     - 32, on a 14 um grid
+     - 92, on a 26 by 20 um grid
+     - ``rel14``
+   * - spare gates
+     - 384, 1.48% of the tile's cells
+     - 1104, 2.75% of the block's own cells
+     - ``rel14``
+   * - spare flops
+     - 32
+     - 92
+     - ``rel14``
+   * - farthest register from a full cluster
+     - 16.8 um, limit 20 um
+     - 25.5 um, limit 30 um
+     - ``rel14``
+
+The reach counts, as a wire runs, from each register to the farthest cell
+of its nearest full cluster (``make check-spares``). In the block, the
+clusters lie along the spine, among the register block's cells and among
+those of the sequence timing unit.
+
+A spare flop stands off the scan chains with its clock tied low, and the
+scan checks name it as a spare. It draws no clock power now: clocked, each
+would take about 1.5 uW at 1.5 GHz (the typical view's clock-pin energy of
+about 0.8 fJ a cycle, with its pin and wire), some 0.05 mW a tile and
+0.9 mW for the block's 604 spare flops, more than the block's margin to
+its power goal. In a metal-only change, the flop's clock pin is taken off
+the tie net and joined to the nearest leaf net of the clock tree, which
+adds one sink of about 0.5 fF to that leaf. The flop has no reset pin, so
+a reset comes in through its data, from a spare gate and the local reset
+register. Its scan pins stay tied, so a new register is outside the scan
+chains.
+
+The metal revision in bits 7:0 of ``ID`` is driven by 16 tie cells of the
+register block, a ``TIEHIx1`` and a ``TIELOx1`` a bit, placed side by side.
+The hand-off folder of the block lists them (``revision.tsv``) with the
+cell that drives each bit.
+
 Estimates
 ---------
 

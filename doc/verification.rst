@@ -265,10 +265,33 @@ read register loaded after a write as well as after a read
 (``drx_sram_256x64.sv``, line 38), which no port sees because nothing reads
 that register after a write. Run ``rel11`` drew 26 of 30 at the top, with
 the second of these among its survivors. The top's two survivors in
-``rel13`` lie in tile logic: a reset leaf stuck at 1 in the tile's input
-shift (``drx_tile.sv``, line 68) and one resampler queue bit stuck at 0 in
-a coil's load (``drx_farrow.sv``, line 268). Neither has been analysed for
-visibility; the bench is locked, and no test was added for them.
+``rel13`` lie in tile logic, and neither can show at the block's ports for
+inputs that the specification allows. Formal checks in ``tests/formal``
+(``make formal-mutants``, about 4 minutes) prove it in two parts, each with
+a cover and a case that must fail:
+
+- The top, with its tiles, AXI4-Lite slave and SRAMs cut out, under frame
+  markers every fourth cycle and resets of at least 32 cycles, keeps three
+  rules at every tile's pins: ticks at least 32 cycles apart, a tick with
+  every instant, and a gate apply before the first tick after a tile's
+  reset. With frame markers at any time the first rule fails.
+- A reset leaf stuck at 1 in the tile's input shift (``drx_tile.sv``,
+  line 68) lets ``shift_in`` follow ``cic_rate_shift`` in reset, so the
+  lanes leave reset with a rounding shift of 12. The CIC reads that shift
+  only after a tick, and the gate apply ahead of it loads the right one
+  first, so the tile with the mutant equals the tile without it wherever
+  the shift is read.
+- One resampler queue bit stuck at 0 in a coil's load (``drx_farrow.sv``,
+  line 268) differs only with four outputs queued for coil 2. Coil 2's
+  window of 96 cycles holds at most three CIC outputs, 13 cycles after
+  ticks at least 28 cycles apart, which the proof bounds exactly (a gap of
+  27 fails).
+
+Both mutants would show only at a tile's own pins or under frame markers
+that the specification forbids, so they need no further test and will
+survive every draw of sign-off's, which knows no input rules. That uses 2
+of the 4 misses that the bar of 85% of 30 allows. The four control
+survivors of ``rel13``'s top draw are not analysed.
 
 On the previous bench the draw with ``--seed 2`` caught 24 of 30 of the
 tile's mutants, below the bar of 85%, and 16 of 20. Two of its survivors were
