@@ -12,8 +12,8 @@ export FLOW_ROUTER_TIMING = tools/router_timing.tcl
 EXTRACT_VERSION := $(shell $(EXTRACT) -version 2>/dev/null)
 FINAL_TIMING_INPUTS := tools/correlation.mk tools/router_timing.tcl
 
-CORRELATION := $(BUILD)/correlation
-CORRELATION_BAD := $(CORRELATION)/bad
+CORRELATION = $(BUILD)/correlation
+CORRELATION_BAD = $(CORRELATION)/bad
 CORRELATION_THREADS := 4
 
 # sign-off's output folder, which holds NAME/timing/MODE/CORNER
