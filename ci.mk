@@ -20,6 +20,7 @@ ci-checks:
 	python3 checks/test_floorplan.py
 	python3 checks/test_power_breakdown.py
 	$(MAKE) check-spares-bad
+	$(MAKE) correlation-bad
 	$(MAKE) bench-revision
 	$(MAKE) reset-x
 
