@@ -53,7 +53,7 @@ correlation: correlation-bad correlation-tile correlation-top
 # Sign-off facts with a line that is no slack line, facts cut short before
 # their end line, and facts that are not there must each stop the check
 # with a line that names the file, before any layout is read.
-CORRELATION_BAD_CASES := tests/cases/correlation/unparsed tests/cases/correlation/unfinished $(CORRELATION_BAD)/missing
+CORRELATION_BAD_CASES = tests/cases/correlation/unparsed tests/cases/correlation/unfinished $(CORRELATION_BAD)/missing
 
 correlation-bad:
 	@mkdir -p $(CORRELATION_BAD)
