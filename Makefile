@@ -166,6 +166,9 @@ clean-tile:
 
 include $(wildcard flow/top/top.mk)
 
+# metal-only ECO on the finished levels, and its trials
+include tools/eco.mk
+
 # ---------------------------------------------------------------------------
 # spare cells of the final layouts, and the check's bad input
 

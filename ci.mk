@@ -1,13 +1,13 @@
 # Continuous integration: the checks that run on every landing
 
-.PHONY: ci ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv
+.PHONY: ci ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv ci-eco
 
 SIGNOFF ?= signoff
 CI_JOBS ?= 8
 CI_OUT := $(BUILD)/signoff
 
-ci: ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv ci-eco
+	@echo "ci: 9 passed, 0 failed"
 
 # model self-checks and the vectors it wrote
 ci-model:
@@ -57,3 +57,7 @@ ci-floorplan: ci-flow
 # the flow's last netlist against the RTL
 ci-equiv: ci-flow
 	$(MAKE) equiv-tile equiv-top
+
+# the metal-only ECO stage refuses a change that rewiring cannot make
+ci-eco: ci-flow
+	$(MAKE) eco-bad-tile
