@@ -347,16 +347,21 @@ module drx_revision_tb;
            (lag > 0) ? $sformatf("%0d aclk cycles after a write", lag) :
                        $sformatf("%0d aclk cycles before a write", -lag);
     wait_aclk();
-    fork
-      begin
-        repeat (lag < 0 ? -lag : 0) wait_aclk();
-        write_id(value, 4'hF, write_response);
-      end
-      begin
-        repeat (lag > 0 ? lag : 0) wait_aclk();
-        read_id(data, read_response, taken);
-      end
-    join
+    overlap_value = value;
+    if (lag < 0) begin
+      overlap_read_go = 1'b1;
+      repeat (-lag) wait_aclk();
+      overlap_write_go = 1'b1;
+    end else begin
+      overlap_write_go = 1'b1;
+      repeat (lag) wait_aclk();
+      overlap_read_go = 1'b1;
+    end
+    wait (!overlap_write_go && !overlap_read_go);
+    write_response = overlap_write_response;
+    data = overlap_data;
+    read_response = overlap_read_response;
+    taken = overlap_taken;
     check(write_response === SLVERR, $sformatf("write to ID with a read %s: response SLVERR, read %b", when,
                                                write_response));
     check(read_response === OKAY, $sformatf("ID read %s: response OKAY, read %b", when, read_response));
@@ -377,6 +382,35 @@ module drx_revision_tb;
     end
     check(!taken, $sformatf("the slave takes no transfer %s", when));
   endtask
+
+  // Run transfers that overlap the main sequence from processes of their
+  // own, each started by its flag and clearing it when done.
+  bit          overlap_write_go = 1'b0;
+  bit          overlap_read_go = 1'b0;
+  bit          waiting_read_go = 1'b0;
+  logic [31:0] overlap_value;
+  logic [1:0]  overlap_write_response;
+  logic [31:0] overlap_data;
+  logic [1:0]  overlap_read_response;
+  longint      overlap_taken;
+
+  always begin
+    wait (overlap_write_go);
+    write_id(overlap_value, 4'hF, overlap_write_response);
+    overlap_write_go = 1'b0;
+  end
+
+  always begin
+    wait (overlap_read_go);
+    read_id(overlap_data, overlap_read_response, overlap_taken);
+    overlap_read_go = 1'b0;
+  end
+
+  always begin
+    wait (waiting_read_go);
+    check_read("raised inside a core reset");
+    waiting_read_go = 1'b0;
+  end
 
   initial begin
     if ($value$plusargs("revision=%d", expected_revision))
@@ -436,19 +470,13 @@ module drx_revision_tb;
     $display("revision: core reset with a read waiting through it");
     wait_aclk();
     rst_n = 1'b0;
-    fork
-      begin
-        wait_cycles(WAIT_START);
-        check_read("raised inside a core reset");
-      end
-      begin
-        wait_cycles(WAIT_START);
-        check_no_take(CORE_RESET_CYCLES - WAIT_START, "while rst_n is low with a read waiting");
-        wait_aclk();
-        rst_n = 1'b1;
-        check_no_take(FIRST_TAKE - 1, "in the cycles after a core reset before it may");
-      end
-    join
+    wait_cycles(WAIT_START);
+    waiting_read_go = 1'b1;
+    check_no_take(CORE_RESET_CYCLES - WAIT_START, "while rst_n is low with a read waiting");
+    wait_aclk();
+    rst_n = 1'b1;
+    check_no_take(FIRST_TAKE - 1, "in the cycles after a core reset before it may");
+    wait (!waiting_read_go);
     check_write("after a core reset", 32'h0000_0002, 4'hF);
     check_read("after a core reset and a write");
 
