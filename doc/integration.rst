@@ -48,7 +48,7 @@ Pins
 ----
 
 Signal pins lie on the die edge. Positions are in um from the south-west
-corner, read from the block's layout of run ``rel13``. The east edge has
+corner, read from the block's layout of run ``rel15``. The east edge has
 no pins.
 
 .. list-table::
@@ -93,22 +93,22 @@ no pins.
      - 24 each
      - north
      - M5
-     - x 15.7 to 1074.9
+     - x 15.7 to 1074.7
    * - ``axi_*`` (AXI4-Lite)
      - 114
      - west
      - M4
-     - y 130.8 to 142.0
+     - y 131.0 to 142.1
    * - ``aclk_out``, ``arst_n``
      - 1 each
      - west
      - M4
-     - y 140.8 and 135.9
+     - y 140.8 and 135.2
    * - ``seq_strobe``, ``seq_gate``, ``seq_tag``
      - 1, 1, 7
      - west
      - M4
-     - y 136.0 to 147.2
+     - y 135.4 to 147.9
 
 Supply
 ------
@@ -459,6 +459,48 @@ The metal revision in bits 7:0 of ``ID`` is driven by 16 tie cells of the
 register block, a ``TIEHIx1`` and a ``TIELOx1`` a bit, placed side by side.
 The hand-off folder of the block lists them (``revision.tsv``) with the
 cell that drives each bit.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from this release's commit and its built
+levels. Write the change of the RTL as a patch against ``rtl/`` in
+``eco/``, with ``METAL_REVISION`` in ``rtl/top/drx_top_pkg.sv`` raised by
+one, and run the level's stage:
+
+.. code-block:: sh
+
+   make eco-tile ECO_PATCH=eco/NAME.patch
+   make eco-top ECO_PATCH=eco/NAME.patch
+
+The stage copies ``rtl/`` into ``build/eco/LEVEL/``, applies the patch and
+synthesizes the copy with the flow's script. It proves which registers
+change their next state, and which revision bits change their tie cell,
+and maps each changed register's cone onto the spare cells nearest its
+loads. It then rewires those cells and the revision bits in the base's
+final layout, ties off the logic that only the old cone used, and reroutes
+the nets whose pins changed. No cell is added, moved or removed. The
+stage proves the new layout's netlist equal to the new netlist, register by
+register, times both modes before and after on the final extraction, and
+streams the GDS. It stops on a change that is not a register's data (a
+clock gate's enable, an output port or a macro pin), which needs new base
+layers.
+
+Judge the result with the level's ECO configuration, which holds the base
+layers, pins and outline frozen against the base's final DEF
+(``signoff/drx_tile_eco.toml``, ``signoff/drx_top_eco.toml``). The trial
+targets run the stage on the committed trial patches and then these
+sign-off checks: ``frozen``, ``equiv``, ``routing``, ``drc``, ``lvs`` and
+``slack``.
+
+.. code-block:: sh
+
+   make eco-trial-tile
+   make eco-trial-top
+
+A whole sign-off of a change also needs the design's RTL pointed at the
+patched copy, so that the bench and the RTL checks judge the new RTL, and
+the revision bench run with the new value (``+revision=2``).
 
 Estimates
 ---------

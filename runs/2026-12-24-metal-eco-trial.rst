@@ -22,7 +22,8 @@ prerequisite, so that make never runs the base's own stages.
 
    make eco-tile ECO_PATCH=eco/tile_trial.patch
    make eco-top ECO_PATCH=eco/top_trial.patch
-   make eco-trial-tile ECO_PATCH=eco/tile_trial.patch ECO_SIGNOFF_OUT=DIR
+   make eco-trial-tile
+   make eco-trial-top
    make eco-bad-tile
 
 The stage runs these steps, each with its log in the ECO folder's ``logs/``:
@@ -94,6 +95,93 @@ Wall times on 4 threads, from an empty ECO folder:
      - 2 min 31 s (3 min 7 s beside another run)
    * - ``eco-bad-tile``
      - 34 s
+
+Trials on the bases of run rel14
+--------------------------------
+
+The trials below ran on copies of the final layouts of run ``rel14``
+(commit ``645d036``), which are the layouts of release 1.2's commit too,
+since the later commits change no input of the flow. Both ran from an empty
+ECO folder on 4 threads: ``make eco-trial-tile`` and ``make eco-top
+ECO_PATCH=eco/top_trial.patch`` with the top's sign-off after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - drx_tile
+     - drx_top
+   * - changed and new registers
+     - ``u_word_port.word_valid``, new ``ready_seen``
+     - ``u_regs.swap_request``, new ``swap_asked``
+   * - revision bits moved
+     - none
+     - bits 0 and 1 (0x01 to 0x02), wires of 0.27 and 0.05 um
+   * - spare gates used
+     - 4 of cluster 023 (AOI21, NOR2, NAND2, NOR2) and 2 buffers of it for
+       hold
+     - 5 of cluster 040 (2 NAND2, NOR2, 2 inverters)
+   * - spare flop
+     - ``spare_023_flop`` on ``clknet_leaf_41_clk``, sink 0.92 um away
+     - ``spare_040_flop`` on ``clknet_leaf_12_clk_regs6_out``, sink 0.38 um
+       away
+   * - dead cells tied off in place
+     - 4
+     - 0
+   * - nets with changed pins / nets rerouted
+     - 20 / 23
+     - 16 / 691 (675 neighbours the router took up again)
+   * - func setup at SS, before / after
+     - +33.5 / +33.5 ps
+     - +5.6 / +6.4 ps
+   * - func hold at FF, before / after
+     - +8.8 / +8.8 ps
+     - +4.1 / +4.1 ps
+   * - ECO netlist against the new netlist
+     - 9,518 ends proved equal
+     - 9,221 ends proved equal
+   * - stage time
+     - 1 min 10 s
+     - 4 min 9 s
+   * - sign-off time (6 checks)
+     - 7 min 51 s (the target in all, 9 min 1 s)
+     - 72 min 10 s, 54 of them the decks, beside a release run
+
+The sign-off verdicts of the trials, each with its own configuration
+(``signoff/drx_tile_eco.toml``, ``signoff/drx_top_eco.toml``) whose
+``[frozen]`` table keeps the base layers, pins and outline of the base's
+final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - drx_tile
+     - drx_top
+   * - frozen
+     - PASS
+     - PASS
+   * - equiv
+     - PASS
+     - PASS
+   * - routing
+     - PASS
+     - PASS
+   * - drc
+     - PASS
+     - PASS
+   * - lvs
+     - PASS
+     - PASS
+   * - slack
+     - PASS, +33.6 ps setup and +8.8 ps hold
+     - PASS, 36 of 36 items
+   * - verdict
+     - SIGNOFF PARTIAL, 6 passed, the rest not run
+     - SIGNOFF PARTIAL, 6 passed, the rest not run
+
+The sections below record the first trials, on development bases from
+before the final extraction and the fix of the revision pairs.
 
 Trial changes
 -------------
@@ -303,8 +391,9 @@ to 138 um. Repair then removed the driving ``u_tie_low`` of bits 1, 3, 4 and 7, 
 hang on ``u_regs.u_revision.g_bit[6].u_tie_low``. The stage copes, since it
 moves a bit's loads by their pins, but every flipped bit costs a wire of
 about 150 um from the south edge, and the router rewired 61 neighbours.
-The pattern needs to allow the escaped brackets, and the spare check's
-revision table to fail on a missing tie cell, before the top base is final.
+The pattern allows the escaped brackets since commit ``f4a69e4``, and the
+spare check fails where a bit lacks either tie cell or has them more than
+3 um apart. The bases of run ``rel14`` pair all eight bits.
 
 Runs that failed
 ----------------
