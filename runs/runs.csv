@@ -70,3 +70,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-24,eco-rel12,drx_top,11_eco,+4.8,0,+1.7,0,0,-,-,-,ECO of f39f8d2 on rel12's layouts; signoff --only slack; flat timing +4.1 ps setup at SS and +2.0 ps hold at FF in both modes
 2026-12-24,rel13,drx_tile,signoff,+30.9,0,+6.9,0,0,5178.5,25701,9253,clean make signoff with release of f39f8d2; release 1.1; 16.81 mW; whole sign-off and release run passed
 2026-12-24,rel13,drx_top,signoff,+4.8,0,+1.7,0,0,5950.6,40744,-,clean make signoff with release of f39f8d2; release 1.1; 329.39 mW; flat timing +4.1/+2.0 ps; whole sign-off and release run passed
+2026-12-24,rel14,drx_tile,signoff,+33.6,0,+8.8,0,0,5255.7,25921,9268,clean make signoff with release of 645d036; spares; 16.75 mW; whole sign-off passed
+2026-12-24,rel14,drx_top,signoff,-,-,-,-,-,-,-,-,clean make signoff with release of 645d036; stopped after coverage and mutants failed to build the revision bench
+2026-12-24,eco-trial-tile,drx_tile,12_metal_eco,+33.5,0,+8.8,0,0,-,-,-,trial patch on rel14's tile; 4 spare gates and a spare flop; 23 nets rerouted; frozen equiv routing drc lvs slack passed
+2026-12-24,eco-trial-top,drx_top,12_metal_eco,+6.4,0,+4.1,0,0,-,-,-,trial patch on rel14's top; revision 0x02; 5 spare gates and a spare flop; 691 nets rerouted; frozen equiv routing drc lvs slack passed
