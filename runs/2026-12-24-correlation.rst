@@ -406,3 +406,228 @@ ports feed reads 2.82 to 2.85 ps better in the flow than at sign-off, from
 the register that their port budgets count from, which is within the limit
 but on the optimistic side. The check compares sign-off's 20 worst ends
 only, so an end that the flow alone reads among its worst is not compared.
+
+Release 1.2, run rel15
+----------------------
+
+On the layouts of run ``rel15``, the release run of release 1.2, with the
+final extraction in the flow, every level and mode is within 3 ps of
+sign-off at sign-off's 20 worst setup ends at SS and 20 worst hold ends at
+FF (``make correlation BUILD=...`` after the run). The flow's slack less
+sign-off's, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup
+     - Hold
+     - Over 3 ps
+   * - drx_tile func
+     - -0.12 to +0.03
+     - -0.01 to +0.34
+     - 0 of 40
+   * - drx_tile shift
+     - +1.89 to +2.08
+     - -0.01 to +0.34
+     - 0 of 40
+   * - drx_top func
+     - -0.20 to +1.86
+     - +0.12 to +1.21
+     - 0 of 40
+   * - drx_top shift
+     - +1.86 to +1.91
+     - +0.12 to +1.21
+     - 0 of 40
+
+The shift mode's output end ``scan_out[516]``, which missed on ``rel13``,
+is not among sign-off's 20 worst ends of ``rel15``, so the flow's reading of
+the clock at an output budget's register, which leaves such ends
+pessimistic in the flow, still stands but falls outside the table. The
+tables as the check wrote them:
+
+.. code-block:: text
+
+   drx_tile func: the flow's slack beside sign-off's, limit 3.0 ps
+
+   check rank end                                                                       sign-off      flow    diff
+   setup    1 g_lane[0].u_lane.u_cic.g_rail[0].int_high[2][20]$_DFF_P_/D                   33.60     33.50   -0.10
+   setup    2 g_lane[0].u_lane.u_cic.g_rail[1].g_comb[2].low_diff[20]$_DFF_P_/D            34.10     34.04   -0.07
+   setup    3 g_lane[0].u_lane.u_cordic.g_stage[8].y_next[19]$_DFF_P_/D                    34.26     34.21   -0.06
+   setup    4 g_lane[0].u_lane.u_cic.g_rail[0].int_low[3][20]$_DFF_P_/D                    34.90     34.89   -0.01
+   setup    5 g_lane[0].u_lane.u_cic.g_rail[1].g_comb[2].high_diff[19]$_DFF_P_/D           35.82     35.83    0.01
+   setup    6 g_lane[0].u_lane.u_cic.g_rail[1].g_comb[1].high_diff[19]$_DFF_P_/D           36.63     36.61   -0.02
+   setup    7 g_lane[0].u_lane.u_cordic.g_stage[12].y_next[13]$_DFF_P_/D                   37.33     37.32   -0.00
+   setup    8 g_lane[0].u_lane.u_cordic.g_stage[9].x_next[18]$_DFF_P_/D                    37.49     37.38   -0.12
+   setup    9 g_lane[0].u_lane.u_cordic.g_stage[11].x_next[19]$_DFF_P_/D                   37.77     37.80    0.03
+   setup   10 g_lane[0].u_lane.u_farrow.horner_part[2][29]$_DFF_P_/D                       37.80     37.73   -0.07
+   setup   11 g_lane[0].u_lane.u_cordic.g_stage[6].y_next[19]$_DFF_P_/D                    37.84     37.84   -0.00
+   setup   12 g_lane[0].u_lane.u_cordic.g_stage[12].y_next[19]$_DFF_P_/D                   38.07     38.06   -0.01
+   setup   13 g_lane[0].u_lane.u_farrow.g_sum[0].part[2][23]$_DFF_P_/D                     38.41     38.40   -0.02
+   setup   14 g_lane[0].u_lane.u_cic.g_rail[0].int_high[2][19]$_DFF_P_/D                   38.51     38.46   -0.05
+   setup   15 g_lane[0].u_lane.u_farrow.g_sum[0].part[3][20]$_DFF_P_/D                     38.75     38.71   -0.04
+   setup   16 g_lane[0].u_lane.u_cic.g_rail[0].int_high[3][20]$_DFF_P_/D                   38.78     38.74   -0.03
+   setup   17 g_lane[0].u_lane.u_cordic.g_stage[5].x_next[18]$_DFF_P_/D                    38.84     38.77   -0.07
+   setup   18 g_lane[0].u_lane.u_cic.g_rail[1].int_high[2][20]$_DFF_P_/D                   39.04     39.02   -0.02
+   setup   19 g_lane[0].u_lane.u_cic.g_rail[0].g_comb[2].high_diff[20]$_DFF_P_/D           39.18     39.13   -0.05
+   setup   20 g_lane[0].u_lane.u_cic.g_rail[1].int_low[2][20]$_DFF_P_/D                    39.36     39.34   -0.03
+   hold     1 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[21]$_DFF_P_/D            8.81      8.81    0.00
+   hold     2 g_lane[0].u_lane.u_farrow.g_coil[1].g_queue[4].entry[27]$_DFF_P_/D            9.07      9.08    0.01
+   hold     3 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[28]$_DFF_P_/D            9.15      9.15    0.00
+   hold     4 g_lane[0].u_lane.u_farrow.g_coil[1].window[300]$_DFF_P_/D                     9.21      9.22    0.01
+   hold     5 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[36]$_DFF_P_/D            9.21      9.21    0.00
+   hold     6 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[34]$_DFF_P_/D            9.27      9.27    0.00
+   hold     7 g_lane[0].u_lane.u_farrow.g_coil[1].g_queue[4].entry[39]$_DFF_P_/D            9.27      9.28    0.01
+   hold     8 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[22]$_DFF_P_/D            9.29      9.29    0.00
+   hold     9 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[23]$_DFF_P_/D            9.30      9.30    0.00
+   hold    10 g_lane[0].u_lane.sample[15]$_DFF_P_/D                                         9.34      9.68    0.34
+   hold    11 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[35]$_DFF_P_/D            9.35      9.35    0.00
+   hold    12 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[38]$_DFF_P_/D            9.38      9.38    0.00
+   hold    13 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[27]$_DFF_P_/D            9.44      9.44    0.00
+   hold    14 g_lane[0].u_lane.u_farrow.g_coil[0].g_queue[2].entry[32]$_DFF_P_/D            9.58      9.59    0.01
+   hold    15 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[3]$_DFF_P_/D             9.65      9.65   -0.01
+   hold    16 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[2]$_DFF_P_/D             9.70      9.70   -0.00
+   hold    17 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[26]$_DFF_P_/D            9.70      9.70    0.00
+   hold    18 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[25]$_DFF_P_/D            9.71      9.71    0.00
+   hold    19 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[33]$_DFF_P_/D            9.75      9.75    0.00
+   hold    20 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[17]$_DFF_P_/D            9.75      9.75   -0.00
+
+   largest difference 0.34 ps, 0 ends over 3.0 ps
+
+   drx_tile shift: the flow's slack beside sign-off's, limit 3.0 ps
+
+   check rank end                                                                       sign-off      flow    diff
+   setup    1 g_lane[0].u_lane.u_cordic.g_stage[4].g_angle.angle_next[6]$_DFF_P_/SE      5471.37   5473.45    2.08
+   setup    2 g_lane[0].u_lane.u_cordic.g_stage[4].g_angle.angle_next[12]$_DFF_P_/SE     5471.60   5473.68    2.08
+   setup    3 g_lane[0].u_lane.u_cordic.g_stage[4].g_angle.angle_next[7]$_DFF_P_/SE      5471.77   5473.85    2.08
+   setup    4 g_lane[0].u_lane.u_cordic.g_stage[3].x_next[15]$_DFF_P_/SE                 5471.80   5473.87    2.08
+   setup    5 g_lane[0].u_lane.u_cordic.g_stage[3].g_angle.angle_next[2]$_DFF_P_/SE      5471.89   5473.97    2.08
+   setup    6 g_lane[0].u_lane.u_cordic.g_stage[3].g_angle.angle_next[0]$_DFF_P_/SE      5472.04   5474.12    2.08
+   setup    7 g_lane[0].u_lane.u_cordic.g_stage[3].x_next[14]$_DFF_P_/SE                 5472.27   5474.35    2.08
+   setup    8 g_lane[0].u_lane.u_cordic.g_stage[3].g_angle.angle_next[1]$_DFF_P_/SE      5472.69   5474.76    2.08
+   setup    9 g_lane[0].u_lane.u_cordic.g_stage[3].g_angle.angle_next[3]$_DFF_P_/SE      5472.82   5474.89    2.08
+   setup   10 g_lane[0].u_lane.u_cordic.g_stage[4].g_angle.angle_next[14]$_DFF_P_/SE     5473.40   5475.48    2.07
+   setup   11 g_lane[0].u_lane.u_cordic.g_stage[3].g_angle.angle_next[4]$_DFF_P_/SE      5473.67   5475.75    2.08
+   setup   12 g_lane[0].u_lane.u_cordic.g_stage[3].g_angle.angle_next[7]$_DFF_P_/SE      5474.25   5476.33    2.08
+   setup   13 g_lane[0].u_lane.u_cordic.g_stage[3].g_angle.angle_next[10]$_DFF_P_/SE     5475.90   5477.99    2.08
+   setup   14 g_lane[0].u_lane.u_cordic.g_stage[3].x_next[13]$_DFF_P_/SE                 5476.36   5478.44    2.08
+   setup   15 g_lane[0].u_lane.u_cic.g_rail[0].int_low[3][13]$_DFF_P_/SE                 5480.96   5482.85    1.89
+   setup   16 g_lane[0].u_lane.u_cic.g_rail[0].int_low[3][14]$_DFF_P_/SE                 5481.16   5483.05    1.89
+   setup   17 g_lane[0].u_lane.u_cic.g_rail[0].int_low[3][12]$_DFF_P_/SE                 5481.40   5483.29    1.89
+   setup   18 g_lane[0].u_lane.u_cic.g_rail[0].int_low[3][10]$_DFF_P_/SE                 5481.86   5483.74    1.89
+   setup   19 g_lane[0].u_lane.u_cic.g_rail[0].int_low[3][11]$_DFF_P_/SE                 5481.95   5483.84    1.89
+   setup   20 g_lane[0].u_lane.u_cic.g_rail[0].low_ring_n[203]$_DFF_P_/SE                5486.37   5488.28    1.92
+   hold     1 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[21]$_DFF_P_/D            8.81      8.81    0.00
+   hold     2 g_lane[0].u_lane.u_farrow.g_coil[1].g_queue[4].entry[27]$_DFF_P_/D            9.07      9.08    0.01
+   hold     3 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[28]$_DFF_P_/D            9.15      9.15    0.00
+   hold     4 g_lane[0].u_lane.u_farrow.g_coil[1].window[300]$_DFF_P_/D                     9.21      9.22    0.01
+   hold     5 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[36]$_DFF_P_/D            9.21      9.21    0.00
+   hold     6 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[34]$_DFF_P_/D            9.27      9.27    0.00
+   hold     7 g_lane[0].u_lane.u_farrow.g_coil[1].g_queue[4].entry[39]$_DFF_P_/D            9.27      9.28    0.01
+   hold     8 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[22]$_DFF_P_/D            9.29      9.29    0.00
+   hold     9 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[23]$_DFF_P_/D            9.30      9.30    0.00
+   hold    10 g_lane[0].u_lane.sample[15]$_DFF_P_/D                                         9.34      9.68    0.34
+   hold    11 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[35]$_DFF_P_/D            9.35      9.35    0.00
+   hold    12 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[38]$_DFF_P_/D            9.38      9.38    0.00
+   hold    13 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[27]$_DFF_P_/D            9.44      9.44    0.00
+   hold    14 g_lane[0].u_lane.u_farrow.g_coil[0].g_queue[2].entry[32]$_DFF_P_/D            9.58      9.59    0.01
+   hold    15 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[3]$_DFF_P_/D             9.65      9.65   -0.01
+   hold    16 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[2]$_DFF_P_/D             9.70      9.70   -0.00
+   hold    17 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[26]$_DFF_P_/D            9.70      9.70    0.00
+   hold    18 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[4].entry[25]$_DFF_P_/D            9.71      9.71    0.00
+   hold    19 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[33]$_DFF_P_/D            9.75      9.75    0.00
+   hold    20 g_lane[0].u_lane.u_farrow.g_coil[2].g_queue[3].entry[17]$_DFF_P_/D            9.75      9.75   -0.00
+
+   largest difference 2.08 ps, 0 ends over 3.0 ps
+
+   drx_top func: the flow's slack beside sign-off's, limit 3.0 ps
+
+   check rank end                                                                       sign-off      flow    diff
+   setup    1 u_out_gather.read_select[9]$_DFFE_PP_/D                                       4.86      6.64    1.78
+   setup    2 u_out_gather.read_select[11]$_DFFE_PP_/D                                      4.90      6.69    1.78
+   setup    3 u_out_gather.read_select[10]$_DFFE_PP_/D                                      4.98      6.76    1.79
+   setup    4 u_out_gather.fifo_count[4]$_DFF_P_/D                                          5.24      7.05    1.81
+   setup    5 u_out_gather.out_data[33]$_DFFE_PP_/D                                         5.51      7.33    1.81
+   setup    6 u_out_gather.read_select[1]$_DFFE_PP_/D                                       5.58      7.36    1.78
+   setup    7 u_regs.centre_read_result[12]$_DFFE_PP_/D                                     5.81      5.62   -0.20
+   setup    8 u_out_gather.out_valid$_DFF_P_/D                                              6.12      7.98    1.86
+   setup    9 u_out_gather.read_select[15]$_DFFE_PP_/D                                      6.59      8.37    1.78
+   setup   10 u_out_gather.read_select[27]$_DFFE_PP_/D                                      6.68      8.46    1.78
+   setup   11 u_out_gather.read_select[0]$_DFFE_PP_/D                                       6.68      8.46    1.78
+   setup   12 u_out_gather.read_select[12]$_DFFE_PP_/D                                      6.74      8.53    1.79
+   setup   13 u_out_gather.read_select[16]$_DFFE_PP_/D                                      6.81      8.59    1.78
+   setup   14 u_out_gather.read_select[13]$_DFFE_PP_/D                                      6.97      8.75    1.79
+   setup   15 u_out_gather.read_select[3]$_DFFE_PP_/D                                       7.12      8.88    1.77
+   setup   16 u_out_gather.read_select[22]$_DFFE_PP_/D                                      7.12      8.90    1.78
+   setup   17 u_out_gather.out_data[47]$_DFFE_PP_/D                                         7.15      8.97    1.82
+   setup   18 u_out_gather.read_select[25]$_DFFE_PP_/D                                      7.25      9.03    1.78
+   setup   19 u_out_gather.read_select[28]$_DFFE_PP_/D                                      7.31      9.09    1.78
+   setup   20 u_out_gather.read_select[14]$_DFFE_PP_/D                                      7.40      9.19    1.79
+   hold     1 g_tile[0].u_tile/scan_in[8]                                                   3.13      4.33    1.19
+   hold     2 g_tile[3].u_tile/scan_in[17]                                                  3.13      4.33    1.19
+   hold     3 g_tile[3].u_tile/adc_data[13]                                                 3.30      4.49    1.19
+   hold     4 g_tile[3].u_tile/scan_in[24]                                                  3.30      4.49    1.19
+   hold     5 g_tile[3].u_tile/scan_in[13]                                                  3.31      4.50    1.19
+   hold     6 g_tile[3].u_tile/scan_in[14]                                                  3.32      4.51    1.19
+   hold     7 g_tile[3].u_tile/scan_in[12]                                                  3.33      4.52    1.19
+   hold     8 g_tile[0].u_tile/scan_in[7]                                                   3.47      4.66    1.19
+   hold     9 g_tile[0].u_tile/adc_data[12]                                                 3.60      4.79    1.19
+   hold    10 g_tile[3].u_tile/scan_in[28]                                                  3.73      4.93    1.19
+   hold    11 g_tile[3].u_tile/adc_data[9]                                                  3.78      4.97    1.19
+   hold    12 g_tile[7].u_tile/adc_data[15]                                                 3.85      5.04    1.19
+   hold    13 g_tile[4].u_tile/adc_frame[0]                                                 3.95      5.12    1.17
+   hold    14 g_tile[12].u_tile/adc_data[11]                                                3.97      5.18    1.21
+   hold    15 g_tile[0].u_tile/adc_data[1]                                                  3.97      5.17    1.19
+   hold    16 g_buffer[6].u_buffer.hold_data[63]$_DFFE_PP_/D                                3.98      4.10    0.12
+   hold    17 g_tile[12].u_tile/adc_data[3]                                                 4.09      5.30    1.21
+   hold    18 g_tile[12].u_tile/adc_data[12]                                                4.15      5.36    1.21
+   hold    19 g_tile[6].u_tile/adc_data[15]                                                 4.16      5.35    1.19
+   hold    20 g_tile[12].u_tile/scan_in[31]                                                 4.20      5.40    1.21
+
+   largest difference 1.86 ps, 0 ends over 3.0 ps
+
+   drx_top shift: the flow's slack beside sign-off's, limit 3.0 ps
+
+   check rank end                                                                       sign-off      flow    diff
+   setup    1 u_axi_slave.axi_wready$_DFF_P_/D                                           5456.42   5458.30    1.89
+   setup    2 u_axi_slave.axi_awready$_DFF_P_/D                                          5457.31   5459.20    1.89
+   setup    3 u_axi_slave.axi_bvalid$_DFF_P_/D                                           5476.74   5478.64    1.90
+   setup    4 u_axi_slave.write_state[0]$_DFF_P_/D                                       5478.84   5480.72    1.89
+   setup    5 u_axi_slave.axi_bresp[1]$_DFFE_PP_/D                                       5481.24   5483.12    1.89
+   setup    6 u_axi_slave.axi_bresp[0]$_DFFE_PP_/D                                       5501.26   5503.14    1.89
+   setup    7 u_axi_slave.write_state[1]$_DFF_P_/D                                       5502.58   5504.48    1.90
+   setup    8 u_axi_slave.write_request$_DFF_P_/D                                        5578.76   5580.62    1.86
+   setup    9 u_axi_slave.axi_rdata[6]$_DFFE_PP_/D                                       5578.95   5580.85    1.89
+   setup   10 u_axi_slave.axi_rdata[2]$_DFFE_PP_/D                                       5579.77   5581.66    1.90
+   setup   11 u_axi_slave.axi_rdata[28]$_DFFE_PP_/D                                      5581.56   5583.44    1.88
+   setup   12 u_axi_slave.axi_rdata[5]$_DFFE_PP_/D                                       5581.66   5583.55    1.89
+   setup   13 u_axi_slave.axi_rdata[30]$_DFFE_PP_/D                                      5581.79   5583.68    1.89
+   setup   14 u_axi_slave.axi_rdata[12]$_DFFE_PP_/D                                      5581.86   5583.76    1.89
+   setup   15 u_axi_slave.axi_rdata[22]$_DFFE_PP_/D                                      5581.94   5583.83    1.89
+   setup   16 u_axi_slave.axi_rdata[7]$_DFFE_PP_/D                                       5582.05   5583.94    1.89
+   setup   17 u_axi_slave.axi_rdata[24]$_DFFE_PP_/D                                      5582.76   5584.65    1.88
+   setup   18 u_axi_slave.axi_rdata[23]$_DFFE_PP_/D                                      5582.92   5584.82    1.89
+   setup   19 u_axi_slave.axi_arready$_DFF_P_/D                                          5583.43   5585.34    1.91
+   setup   20 u_axi_slave.axi_rdata[29]$_DFFE_PP_/D                                      5583.75   5585.65    1.90
+   hold     1 g_tile[0].u_tile/scan_in[8]                                                   3.13      4.33    1.19
+   hold     2 g_tile[3].u_tile/scan_in[17]                                                  3.13      4.33    1.19
+   hold     3 g_tile[3].u_tile/adc_data[13]                                                 3.30      4.49    1.19
+   hold     4 g_tile[3].u_tile/scan_in[24]                                                  3.30      4.49    1.19
+   hold     5 g_tile[3].u_tile/scan_in[13]                                                  3.31      4.50    1.19
+   hold     6 g_tile[3].u_tile/scan_in[14]                                                  3.32      4.51    1.19
+   hold     7 g_tile[3].u_tile/scan_in[12]                                                  3.33      4.52    1.19
+   hold     8 g_tile[0].u_tile/scan_in[7]                                                   3.47      4.66    1.19
+   hold     9 g_tile[0].u_tile/adc_data[12]                                                 3.60      4.79    1.19
+   hold    10 g_tile[3].u_tile/scan_in[28]                                                  3.73      4.93    1.19
+   hold    11 g_tile[3].u_tile/adc_data[9]                                                  3.78      4.97    1.19
+   hold    12 g_tile[7].u_tile/adc_data[15]                                                 3.85      5.04    1.19
+   hold    13 g_tile[4].u_tile/adc_frame[0]                                                 3.95      5.12    1.17
+   hold    14 g_tile[12].u_tile/adc_data[11]                                                3.97      5.18    1.21
+   hold    15 g_tile[0].u_tile/adc_data[1]                                                  3.97      5.17    1.19
+   hold    16 g_buffer[6].u_buffer.hold_data[63]$_DFFE_PP_/D                                3.98      4.10    0.12
+   hold    17 g_tile[12].u_tile/adc_data[3]                                                 4.09      5.30    1.21
+   hold    18 g_tile[12].u_tile/adc_data[12]                                                4.15      5.36    1.21
+   hold    19 g_tile[6].u_tile/adc_data[15]                                                 4.16      5.35    1.19
+   hold    20 g_tile[12].u_tile/scan_in[31]                                                 4.20      5.40    1.21
+
+   largest difference 1.91 ps, 0 ends over 3.0 ps
