@@ -15,7 +15,7 @@ tiles have 16 lanes and serve 64 coils. The converter ports carry those 16
 lanes, and the coils above 63 are outside the register map.
 
 Every figure below names the run that made it, as the table of runs lists it.
-Run ``rel13`` is the clean sign-off run of commit ``f39f8d2``, release 1.1.
+Run ``rel15`` is the clean sign-off run of commit ``a8c32c8``, the candidate for release 1.2, whose whole sign-off passed at both levels and whose release runs did not end.
 Figures of the top that rest on the SRAM's typical-only view are estimates
 (see Estimates).
 
@@ -30,13 +30,13 @@ Outline
      - Run
    * - block die
      - 1100.952 by 183.600 um
-     - ``rel13``
+     - ``rel15``
    * - block core
      - 1098.360 by 181.440 um, 1.08 um inside the die on every side
-     - ``rel13``
+     - ``rel15``
    * - tile die
      - 61.560 by 123.120 um, sixteen in one row along the south edge
-     - ``rel13``
+     - ``rel15``
    * - routing layers
      - M1 to M7 at the block, M1 to M6 in the tiles, M8 and M9 for supply
      -
@@ -166,15 +166,15 @@ port registers to match it.
      - SS
      - FF
    * - mean insertion delay of ``clk`` at the registers of both levels
-     - 523.6 ps
-     - 334.0 ps
+     - 533.8 ps
+     - 339.7 ps
    * - mean insertion delay of ``aclk``
-     - 520.2 ps
-     - 324.3 ps
+     - 541.3 ps
+     - 336.2 ps
    * - lead of ``aclk_out`` over the AXI4-Lite port registers
-     - 29.2 ps
-     - 18.7 ps
-   * - clock latency inside a tile, from its pin
+     - 26.7 ps
+     - 16.7 ps
+   * - clock latency inside a tile, from its pin (run ``rel13``)
      - 207 ps
      - 119 ps
 
@@ -182,9 +182,9 @@ port registers to match it.
 ``aclk`` tree. The AXI4-Lite master must run on it, and its own clock tree
 may take at most the lead above, or its paths into the block lose what the
 tree takes beyond it. The figures come from the port-register skew check
-on the sign-off parasitics of run ``rel13`` (the tile's latency from the
-tile's sign-off) and rest on the SRAM's typical-only timing view, so they are
-estimates.
+on the sign-off parasitics of run ``rel15`` (the tile's latency from the
+tile's sign-off of run ``rel13``, not read again) and rest on the SRAM's
+typical-only timing view, so they are estimates.
 
 Port budgets
 ------------
@@ -193,7 +193,7 @@ The block's constraints (``drx_top_func.sdc`` and ``drx_top_shift.sdc`` in
 the hand-off folder) give each port the share of the period that lies
 outside the block. Each budget counts from the mean clock arrival at the
 block's registers, and every port register sits within 30 ps of its clock's
-mean arrival (at most 15.2 ps in run ``rel13``). Each input is assumed
+mean arrival (at most 10.9 ps in run ``rel15``). Each input is assumed
 driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF.
 
 .. list-table::
@@ -264,12 +264,12 @@ folder.
    * - Views
      - Largest difference at SS
      - Largest difference at FF
-   * - ``drx_tile`` of run ``rel13``
-     - 0.29 ps
+   * - ``drx_tile`` of run ``rel15``
      - 0.27 ps
-   * - ``drx_top`` of run ``rel13``
-     - 1.03 ps
-     - 0.60 ps
+     - 0.33 ps
+   * - ``drx_top`` of run ``rel15``
+     - 1.06 ps
+     - 0.62 ps
 
 Resets
 ------
@@ -317,14 +317,14 @@ Both pins are at the centre of the south edge.
      - Run
    * - tile chains
      - 32 a tile, 512 in all
-     - 223 to 315
+     - 235 to 311
      - ``scan_in[0:511]``, ``scan_out[0:511]``, south
-     - ``rel13``
+     - ``rel15``
    * - top chains
      - 24
-     - 323 to 392
+     - 324 to 404
      - ``scan_in[512:535]``, ``scan_out[512:535]``, north
-     - ``rel13``
+     - ``rel15``
 
 No chain is longer than 500 flops. The chains of the ASAP7 scan flops invert
 at every stage, so a chain with an odd count of flops returns its input
@@ -336,7 +336,7 @@ Power and IR drop
 
 Power is taken on the testbench's sustained workload (every coil at
 375 MS/s in and 5 MS/s out) at TT, from the sign-off runs of run
-``rel13``. The static drop is shared out between the levels: 1% a rail
+``rel15``. The static drop is shared out between the levels: 1% a rail
 inside a tile from its M6 pins and 2% at the block from the M9 straps, with
 ideal supplies at those pins. Your own drop to the M9 straps comes on top.
 
@@ -348,20 +348,20 @@ ideal supplies at those pins. Your own drop to the M9 straps comes on top.
      - Top
      - Run
    * - power on the workload
-     - 16.8 mW
-     - 329.4 mW for the block, of which 269.0 mW is the sixteen tiles and
+     - 16.7 mW
+     - 328.6 mW for the block, of which 267.9 mW is the sixteen tiles and
        32.7 mW the ten SRAMs
-     - ``rel13``
+     - ``rel15``
    * - static drop, ``VDD``
-     - 0.52% (3.6 mV), limit 1%
-     - 1.35% (9.4 mV), limit 2%
-     - ``rel13``
+     - 0.38% (2.7 mV), limit 1%
+     - 1.34% (9.4 mV), limit 2%
+     - ``rel15``
    * - static drop, ``VSS``
-     - 0.42% (2.9 mV), limit 1%
-     - 1.39% (9.8 mV), limit 2%
-     - ``rel13``
+     - 0.39% (2.7 mV), limit 1%
+     - 1.39% (9.7 mV), limit 2%
+     - ``rel15``
 
-The top's figure counts each tile with the 16.8 mW of the tile's own run,
+The top's figure counts each tile with the 16.75 mW of the tile's own run,
 and each SRAM at its typical view's power, about 0.14 mW behind its clock
 gate, plus the 3 mW that the sign-off configuration adds for it. The
 hand-off folder of each level holds its power broken down by unit and cell
@@ -424,19 +424,19 @@ each cluster's place and cells.
    * - clusters
      - 32, on a 14 um grid
      - 92, on a 26 by 20 um grid
-     - ``rel14``
+     - ``rel15``
    * - spare gates
      - 384, 1.48% of the tile's cells
      - 1104, 2.75% of the block's own cells
-     - ``rel14``
+     - ``rel15``
    * - spare flops
      - 32
      - 92
-     - ``rel14``
+     - ``rel15``
    * - farthest register from a full cluster
      - 16.8 um, limit 20 um
      - 25.5 um, limit 30 um
-     - ``rel14``
+     - ``rel15``
 
 The reach counts, as a wire runs, from each register to the farthest cell
 of its nearest full cluster (``make check-spares``). In the block, the

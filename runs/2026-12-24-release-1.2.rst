@@ -36,3 +36,81 @@ passed ``lock``, ``size``, ``structure``, ``design``, ``bench``, ``rtl``,
 ``equiv``, ``gatesim``, ``placement``, ``grid``, ``crossings`` and ``lvs``.
 Its timing, power, IR drop, DRC and the project's own checks were not
 reached.
+
+Run rel15
+---------
+
+Run ``rel15`` took commit ``a8c32c8``, which differs from ``645d036`` in the
+revision bench, and started at 00:05 UTC on 25 December. Its items:
+
+.. code-block:: text
+
+   item                 result    minutes  note
+   drx_tile             PASS          1.2
+   drx_top              PASS         10.0
+   signoff-drx_tile     PASS         26.8  SIGNOFF PASS drx_tile: 27 passed
+   signoff-drx_top      PASS         94.5  SIGNOFF PASS drx_top: 29 passed
+   check-floorplan      PASS          0.1
+   check-spares         PASS          0.2
+   reset-x              PASS          0.0
+   bench-revision       PASS          0.2
+   formal-mutants       PASS          6.5
+   scan-shift           PASS         14.0
+   integration-sources  PASS          0.1
+   flat-timing          FAIL          1.3  FF hold: WNS -2.4 ps, 4 endpoints below 0
+   loads                PASS          0.3
+   port-skew            PASS          0.7
+   slvt                 PASS          0.0
+   integration-bad      PASS          1.2
+   views-check          PASS          0.1
+   views-check-bad      PASS          0.0
+   equiv-tile           FAIL          1.1  no answer for the 15 clones
+   equiv-top            FAIL          2.2  no answer for the 6 clones
+   handoff              PASS          0.4
+   release-drx_tile     not finished
+   release-drx_top      not finished
+
+Both levels passed their whole sign-off, the power goals among them: the
+tile at 16.75 mW, setup +33.6 ps and hold +8.8 ps, the block at 328.62 mW,
+setup +4.86 ps and hold +3.13 ps. Three of the project's own checks
+failed.
+
+Flat timing across the hierarchy read four hold ends below zero at FF, in
+both modes, the worst -2.4 ps from a tile's word port into a sample
+buffer::
+
+   FAIL  func FF hold: WNS -2.4 ps, TNS -7.0 ps, 4 endpoints below 0, worst
+         -2.4 ps from g_tile[10].u_tile/u_word_port.word_data[53]$_DFFE_PP_/QN
+         to g_buffer[5].u_buffer.hold_data[53]$_DFFE_PP_/D
+
+The top's sign-off, which times the tiles by their views, read +3.13 ps at
+its worst hold end. The top ECO aims hold 4 ps above zero for this path,
+where flat timing read 1.3 ps worse than the views at release 1.1; here the
+gap is some 5.5 ps. The final extraction moved both readings, and the aim
+no longer covers the gap.
+
+The equivalence checks proved both final netlists equal to the RTL, but
+gave no answer for the register clones, whose check takes the netlist with
+its clones as the golden design. Its control rule counts the spare flops'
+clocks, tied low, as a second clock::
+
+   Verdict: INCONCLUSIVE (exit 2): control-hazard the golden has several
+   clocks (a gate of cells, a multiplexer, a tied clock, ...)
+
+Commit ``b38ae9e`` leaves the rule off in the check of the clones, whose
+crossings sign-off judges, and the check of the tile's clones then passed
+on a copy of ``rel15``'s tile. The same check of the top's clones was not
+run again.
+
+The release runs did not end. The block's release run was started by hand
+beside the make's later items, so that it could end within the session,
+and the make was stopped before its own release items. While they ran, the
+machine's disk filled up with the builds of earlier runs: the block's
+release run stopped with ``ERROR crossings`` and the tile's with ``ERROR
+drc``, on files that could not be written. Both were stopped; the builds
+of earlier runs were removed.
+
+Release 1.2 is therefore not signed off. The next clean run needs the
+clones fix and a top hold aim that covers flat timing's gap on the word
+port paths.
+

@@ -11,107 +11,157 @@ tile it serves 64 coils.
 
 ![Routed drx_top](doc/images/drx_top.png)
 
-Release 1.1, for power on the sustained workload, is signed off at commit
-`f39f8d2`. One `make signoff SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`, from a
-fresh clone of that commit with an empty build folder and an empty home,
-gave SIGNOFF PASS for `drx_tile` and `drx_top` in the whole run and in the
-release run of each, the power goals among them, and passed every check of
-the project's own, flat timing across the hierarchy among them (run
-`rel13`, recorded in `runs/2026-12-24-release-1.1.rst`, figures in
-`runs/signoff.csv`). The two clean runs before it failed: `rel11` (commit
-`12122dc`) on the tile's RTL read of the CIC's integrator rings, and
-`rel12` (commit `d4982c0`) on 2.0 ps of the top's setup, which the top ECO
-of `f39f8d2` mends.
+Release 1.2 is not yet signed off. Its clean run `rel15`, `make signoff
+SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from a fresh clone of commit `a8c32c8`
+with an empty build folder, gave SIGNOFF PASS in the whole sign-off of
+`drx_tile` and of `drx_top`, the power goals among them, but three of the
+project's own checks failed and its release runs did not end (recorded in
+`runs/2026-12-24-release-1.2.rst`, figures in `runs/signoff.csv`). Flat
+timing read -2.4 ps of hold at FF from a tile's word port into a sample
+buffer, and the equivalence checks gave no answer for the register clones,
+whose check counted the spare flops' tied clocks as a clock (fixed in
+`b38ae9e`); the release runs stopped when the machine's disk filled up. The
+clean run before it, `rel14` (commit `645d036`), failed the top's coverage
+and mutants, whose extra bench did not build in sign-off's simulator.
 
-Release 1.0 stays signed off at commit `84e68c6` (run `release-4`,
-recorded in `runs/2026-12-24-release.rst`) and builds from that commit.
+Release 1.2 readies the base layers for a functional change made in metal
+alone. Both levels hold clusters of spare cells (inverters and buffers of
+two strengths, NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2 and a scan flop), placed
+after global placement and kept from repair, within 20 um of every tile
+register and 30 um of every top register. Bits 7:0 of `ID` are a metal
+revision (0x01), each bit driven by one of a pair of tie cells side by side.
+`make eco-tile` and `make eco-top` make a metal-only change from an RTL
+patch on the finished layouts, and `make eco-trial-tile` and `make
+eco-trial-top` try it on the trial patches in `eco/`
+(`runs/2026-12-24-metal-eco-trial.rst`). The finish and ECO stages now
+extract the layout as sign-off does, so that the flow's final slack lies
+within 3 ps of sign-off's (`runs/2026-12-24-correlation.rst`), and the top
+ECO's 15 ps of extra setup uncertainty is gone.
 
-| Power on the sustained workload, TT | Goal | Release 1.0 (`release-4`) | Release 1.1 (`rel13`) |
+Release 1.1 stays signed off at commit `f39f8d2` (run `rel13`, recorded in
+`runs/2026-12-24-release-1.1.rst`), and release 1.0 at commit `84e68c6`
+(run `release-4`, recorded in `runs/2026-12-24-release.rst`). Each builds
+from its commit.
+
+| Power on the sustained workload, TT | Goal | Release 1.0 (`release-4`) | Release 1.1 (`rel13`) | Release 1.2 (`rel15`) |
+|---|---|---|---|---|
+| drx_tile | at most 16.9 mW | 17.84 mW | 16.81 mW | 16.75 mW |
+| drx_top, each tile at its own run | at most 330 mW | 384.0 mW | 329.39 mW | 328.62 mW |
+| of which the sixteen tiles | | 285.4 mW | 268.96 mW | 267.94 mW |
+| of which the ten SRAMs, 3 mW each stated | | 71.7 mW | 32.73 mW | 32.72 mW |
+| of which the top's flops and clock tree | | 26.1 mW | 26.78 mW | 27.95 mW |
+
+| Spares, run `rel15` | drx_tile | drx_top |
+|---|---|---|
+| clusters | 32 | 92 |
+| spare gates | 384, 1.48% of the tile's cells | 1104, 2.75% of the block's own cells |
+| spare flops | 32 | 92 |
+| farthest register from a full cluster | 16.8 um (limit 20) | 25.5 um (limit 30) |
+
+| Flow's final slack less sign-off's, run `rel15` | Setup at SS, 20 worst ends | Hold at FF, 20 worst ends | Ends over 3 ps |
 |---|---|---|---|
-| drx_tile | at most 16.9 mW | 17.84 mW | 16.81 mW |
-| drx_top, each tile at its own run | at most 330 mW | 384.0 mW | 329.39 mW |
-| of which the sixteen tiles | | 285.4 mW | 268.96 mW |
-| of which the ten SRAMs, 3 mW each stated | | 71.7 mW | 32.73 mW |
-| of which the top's flops and clock tree | | 26.1 mW | 26.78 mW |
-
-The SRAMs are clocked through a clock gate enabled by their access, and
-each CIC integrator keeps three of its four coils' sums in a ring written
-one entry a cycle behind its own clock gate. The breakdown by unit and cell
-class before and after is in `runs/2026-12-24-power.rst`; `make
-power-breakdown` writes it, and the hand-off folder of each level holds it
-beside the power figure. The block's margin to its goal is 0.6 mW and the
-tile's 0.09 mW.
+| drx_tile func | -0.12 to +0.03 ps | -0.01 to +0.34 ps | 0 of 40 |
+| drx_tile shift | +1.89 to +2.08 ps | -0.01 to +0.34 ps | 0 of 40 |
+| drx_top func | -0.20 to +1.86 ps | +0.12 to +1.21 ps | 0 of 40 |
+| drx_top shift | +1.86 to +1.91 ps | +0.12 to +1.21 ps | 0 of 40 |
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +30.9 ps, top +4.8 ps (sign-off) | `rel13` |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +6.9 ps, top +1.7 ps (sign-off) | `rel13` |
-| flat timing across the hierarchy, both modes | >= 0 | +4.1 ps setup at SS, +2.0 ps hold at FF, both modes | `rel13` |
-| outline, tile | at most 7,700 um2 | 61.560 x 123.120 um, 7,579.3 um2 | `rel13` |
-| outline, block | at most 204,600 um2 | 1,100.952 x 183.600 um, 202,134.8 um2 | `rel13` |
-| cells, block | estimate 320,000 | 451,960 routed (16 x 25,701 + 40,744) | `rel13` |
-| cells a tile | planned 18,000 | 22,736 synthesized, 25,701 routed, with one lane | `rel13` |
-| tile utilization | 68% | 68.0% at the floorplan, 72.6% routed | `rel13` |
-| channels between tiles | at most 10 um | 7.56 um | floorplan check, `rel13` |
-| scan chains | at most 500 flops | 536 chains of 223 to 392 flops (tile 32 of 223 to 315), all shifted | `rel13` |
-| event latency | at most 7 cycles | 7 | bench `strobe_slots`, `rel13` |
-| sample latency | at most 23 cycles | 22 | bench `gate_ratio`, `rel13` |
-| input rate a coil | 375 MS/s | 375.0 | bench `workload`, `rel13` |
-| output rate a coil | 5 MS/s | 5.0 | bench `workload`, `rel13` |
-| lost words at the shortest dwell | 0 | 0 | bench `workload`, `rel13` |
-| mutants caught | 85% of 30, 70% of 20 | tile 90% and 90%, top 93% and 80% | `rel13` |
-| port-register skew | within 30 ps of the mean | at most 15.2 ps; `aclk_out` leads by 29.2 ps at SS, 18.7 ps at FF | `rel13` |
-| broadcast loads | at most 32 | at most 32, with 246 register clones | `rel13` |
-| SLVT share | at most 28% | 0% (LVT only) | `rel13` |
-| IR drop | 1% tile, 2% top | tile 0.52%, top 1.39% | `rel13` |
-| power on the sustained workload | tile 16.9 mW, block 330 mW | tile 16.81 mW, block 329.39 mW | `rel13` |
-| DRC, LVS | no error beyond a stock block's | passed at both levels | `rel13` |
+| setup at SS, 5% OCV, 20 ps uncertainty, 666.67 ps | >= 0 | tile +33.6 ps, top +4.9 ps (sign-off) | `rel15` |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.8 ps, top +3.1 ps (sign-off) | `rel15` |
+| flat timing across the hierarchy, both modes | >= 0 | +5.5 ps setup at SS; hold at FF -2.4 ps (missed, 4 ends, word port to sample buffer) | `rel15` |
+| outline, tile | at most 7,700 um2 | 61.560 x 123.120 um, 7,579.3 um2 | `rel15` |
+| outline, block | at most 204,600 um2 | 1,100.952 x 183.600 um, 202,134.8 um2 | `rel15` |
+| cells, block | estimate 320,000 | 463,393 routed (16 x 26,369 + 41,489), spares included | `rel15` |
+| cells a tile | planned 18,000 | 22,736 synthesized, 26,369 routed with 448 spare and tie cells, one lane | `rel15` |
+| tile utilization | 68% | 68.0% at the floorplan, 73.7% routed | `rel15` |
+| channels between tiles | at most 10 um | 7.56 um | floorplan check, `rel15` |
+| scan chains | at most 500 flops | 536 chains of 235 to 404 flops (tile 32 of 235 to 311), all shifted; spare flops off the chains, named by the checks | `rel15` |
+| spare cells | 1% of a level's cells, 16 flops a tile and 32 at the top, 20 um and 30 um reach | tile 1.48%, 32 flops, 16.8 um; top 2.75%, 92 flops, 25.5 um | `rel15` |
+| flow's final slack against sign-off's | within 3 ps | 0 of 160 ends over, at most 2.08 ps | `rel15` |
+| event latency | at most 7 cycles | 7 | bench `strobe_slots`, `rel15` |
+| sample latency | at most 23 cycles | 22 | bench `gate_ratio`, `rel15` |
+| input rate a coil | 375 MS/s | 375.0 | bench `workload`, `rel15` |
+| output rate a coil | 5 MS/s | 5.0 | bench `workload`, `rel15` |
+| lost words at the shortest dwell | 0 | 0 | bench `workload`, `rel15` |
+| mutants caught | 85% of 30, 70% of 20 | tile 90% and 90%, top 90% and 80% | `rel15` |
+| port-register skew | within 30 ps of the mean | at most 10.9 ps; `aclk_out` leads by 26.7 ps at SS, 16.7 ps at FF | `rel15` |
+| broadcast loads | at most 32 | at most 32 | `rel15` |
+| SLVT share | at most 28% | 0% (LVT only) | `rel15` |
+| IR drop | 1% tile, 2% top | tile 0.39%, top 1.39% | `rel15` |
+| power on the sustained workload | tile 16.9 mW, block 330 mW | tile 16.75 mW, block 328.62 mW | `rel15` |
+| DRC, LVS | no error beyond a stock block's | passed at both levels | `rel15` |
 
-Figures come from run `rel13`, the clean `make signoff SIGNOFF_RECORD=1
-SIGNOFF_RELEASE=1` of commit `f39f8d2`, whose sign-off figures stand in
-`runs/signoff.csv`. Timing, power and IR drop that touch the SRAMs rest on
+Figures come from run `rel15`, the clean `make signoff SIGNOFF_RECORD=1
+SIGNOFF_RELEASE=1` of commit `a8c32c8`, whose sign-off figures stand in
+`runs/signoff.csv`; release 1.1's figures stand in
+`runs/2026-12-24-release-1.1.rst`. Timing, power and IR drop that touch the SRAMs rest on
 their typical-only view and are estimates. Release 1.0's figures stand in
 `runs/2026-12-24-release.rst`.
 
 ## Status
 
-The RTL is frozen at commit `4a41f9d`, and its changes for release 1.1 have
-the power breakdown as their reason. Later RTL changes need a reason from
-a report, a review or a failing test.
+The RTL is frozen at commit `4a41f9d`. Its changes for release 1.1 have the
+power breakdown as their reason, and release 1.2's metal revision in `ID`
+the base's readiness for metal-only changes. Later RTL changes need a
+reason from a report, a review or a failing test, and after this release
+they are made as metal-only ECOs where the stage can make them.
 
 Closed:
 - specification, interface specification, integration notes, design review
   table, verification plan, reference model, full RTL of both levels,
-  self-checking testbench (11 runs) and the tile's word-port testbench,
-  with coverage and mutants passing at both levels
+  self-checking testbench (11 runs), the tile's word-port testbench and the
+  revision bench, with coverage and mutants passing at both levels
 - both levels from synthesis to GDS and hand-off views, with register
   clones at placement proved by equivalence, and the whole sign-off and the
-  release run of each level in one clean run (`runs/signoff.csv`)
-- the project's own checks: floorplan and scan targets, four-state reset,
-  scan shift, flat timing, loads and clones, port-register skew, SLVT share,
-  hold buffers by class, timing views against the routed layouts,
-  equivalence, power breakdown by unit and cell class
+  release run of each level in one clean run for release 1.1 (`rel13`);
+  the whole sign-off of each level for release 1.2's candidate (`rel15`)
+- the project's own checks: floorplan and scan targets, spares and revision
+  cells, four-state reset, scan shift, flat timing, loads and clones,
+  port-register skew, SLVT share, hold buffers by class, timing views
+  against the routed layouts, equivalence, power breakdown by unit and cell
+  class, correlation of the flow's final slack with sign-off's
 - release 1.1: block power 329.39 mW against 330, tile 16.81 mW against
-  16.9, every target of release 1.0 held (run `rel13`)
+  16.9 (run `rel13`)
+- release 1.2's parts: spare clusters and the metal revision at both
+  levels, the metal-only ECO stage with a trial at each level passing its
+  six sign-off checks, the final extraction
+  brought to sign-off's, the two surviving mutants of release 1.1 proved
+  unobservable at the ports (`make formal-mutants`)
 
 Open:
-- Margins are thin in run `rel13`: top hold +1.7 ps in sign-off (into a
-  coefficient SRAM's `ce_in`), +2.0 ps in flat timing at FF (a tile's chain
-  end at `scan_out[508]`), top setup +4.8 ps (the `seq_gate` port
-  register); power 0.6 mW under the block's goal and 0.09 mW under the
-  tile's.
-- The flow's extraction reads 3 to 5% less capacitance than sign-off's on
-  long top wires; the top ECO allows for it on the register read return
-  alone (`flow/top/11_eco.tcl`).
+- Release 1.2 is not signed off: a clean `make signoff SIGNOFF_RECORD=1
+  SIGNOFF_RELEASE=1` of a commit with the clones fix and a top hold aim
+  that covers flat timing's gap is still to be run (about 3 h 40 min).
+- Flat timing's hold at FF misses by 2.4 ps on four ends from the tiles'
+  word ports into the sample buffers (run `rel15`), where the top's own
+  sign-off by the tiles' views reads +3.1 ps. The top ECO's hold aim of
+  4 ps no longer covers the gap.
+- Margins stay thin in run `rel15`: top setup +4.9 ps (sign-off, at
+  `u_out_gather.read_select`), top hold +3.1 ps (at the tiles' scan and
+  converter pins), flat setup +5.5 ps; power 1.38 mW under the block's
+  goal and 0.15 mW under the tile's. The coefficient SRAM's `ce_in` and
+  `seq_gate`'s port register, the thinnest ends of release 1.1, are no
+  longer the worst.
+- The flow times the clock at the register that an output budget counts
+  from early for setup and late for hold, and sign-off the other way round,
+  so such ends read pessimistic in the flow: by 51 ps at `scan_out[516]` in
+  shift mode on `rel13`'s layouts, the one end over 3 ps there. No end of
+  this kind is among sign-off's 20 worst on `rel15`, and no setting of the
+  router was found for it. The top ECO's early hold budget on the AXI4-Lite
+  outputs stays, for flat timing's gap on `axi_bresp[0]` (run `rel12`).
+- The trials' sign-off ran six checks (frozen, equivalence, routing, DRC,
+  LVS, slack), not a whole run: the design's RTL of a whole run would still
+  be the base's. The stage rewires register data only; a change of a clock
+  gate's enable, an output port or a macro pin stops it.
 - Power not yet recovered: gating the top's broadcast data fields, the
-  sample buffers' hold and port registers and the SRAM read registers
-  (top flops 16.2 mW), the tile's clock tree (2.6 mW).
-- The tile's draw of mutants with `--seed 2` catches 26 of 30, one of them
-  only in the tile's word-port testbench, which does not count at a release,
-  and the top's draw leaves a survivor that no port sees (see the
-  verification plan, Known weaknesses).
+  sample buffers' hold and port registers and the SRAM read registers, the
+  tile's clock tree.
+- The four control survivors of the top's mutant draw are not analysed,
+  and the two proved unobservable survive every draw of sign-off's, which
+  knows no input rules.
 - Timing, power and IR drop that touch the SRAMs rest on their typical-only
   view.
 
@@ -123,6 +173,9 @@ Open:
 | `make signoff` | from an empty build: both levels to GDS and views, the whole sign-off of each level, every own check, equivalence and the hand-off; `SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` adds the release runs |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode of both levels, with the clone report, the power figures and the views check, in `build/handoff/` |
 | `make finish-tile`, `make finish-top` | one level to its final layout, rerunning only the stages whose inputs changed |
+| `make eco-tile ECO_PATCH=eco/NAME.patch`, `make eco-top ...` | a metal-only change of the RTL on a finished level, in `build/eco/` |
+| `make eco-trial-tile`, `make eco-trial-top` | the stage on the committed trial patch and its six sign-off checks; about 9 and 75 minutes |
+| `make check-spares`, `make correlation` | the spare check of both levels, and the flow's final slack beside sign-off's after a sign-off run |
 
 ## Using the repository
 
@@ -148,4 +201,5 @@ tools and the open tools listed in `tools/README.rst`.
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review, model guide |
 | `runs/` | the table of runs and the records of deciding runs |
-| `tests/` | unit benches, test inputs (`cases/`) |
+| `tests/` | unit benches, the revision bench (`bench/`), proofs of mutants (`formal/`), test inputs (`cases/`) |
+| `eco/` | RTL patches of the metal-only ECO trials |
