@@ -95,13 +95,15 @@ $(TOP)/7_cts.sum $(TOP)/8_groute.sum $(TOP)/9_droute.sum $(TOP)/10_finish.sum: $
 # setup, hold or a limit is missed. Its stamp follows the finish stage's
 # database, which the ECO leaves alone, so that a later make does not repair
 # the repaired files again. The margins raise its aims above 0 ps.
-# Hold aims 4 ps higher, because flat timing read the hold from the tiles'
-# word port into the sample buffers 1.3 ps worse than the tiles' views did
-# (-1.0 against +0.3 ps at FF), from the derate on the tiles' own trees.
+# Hold aims 10 ps higher, because flat timing reads the hold from the
+# tiles' word ports into the sample buffers up to 5.5 ps worse than the
+# tiles' views do, from the derate on the tiles' own trees: with an aim of
+# 4 ps, run rel15 read -2.4 ps there in flat timing at FF, and with 10 ps
+# run dev-hold10 read +3.9 ps.
 # Setup aims 3 ps higher, the bound within which the final timing of the
 # flow follows sign-off's.
 TOP_ECO_SETUP_MARGIN ?= 3
-TOP_ECO_HOLD_MARGIN ?= 4
+TOP_ECO_HOLD_MARGIN ?= 10
 
 $(TOP)/11_eco.sum: $(TOP)/10_finish.odb FORCE
 	$(call stamp,$@,$(TOP)/10_finish.odb flow/top/11_eco.tcl $(TOP_LATE_SCRIPTS) $(wildcard flow/common/*.tcl) $(FINAL_TIMING_INPUTS) $(TOP_SDC),$(PNR_VERSION) $(EXTRACT_VERSION) $(TOP_VT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS))
