@@ -114,3 +114,21 @@ Release 1.2 is therefore not signed off. The next clean run needs the
 clones fix and a top hold aim that covers flat timing's gap on the word
 port paths.
 
+After run rel15
+---------------
+
+The top's ECO now aims hold 10 ps above zero. The top rebuilt with it from
+the same inputs (run ``dev-hold10``) repaired 1,483 nets where ``rel15``'s
+repaired 575, and its flow timing read setup +5.6 ps at SS and hold
++7.5 ps at FF. Flat timing on it passed in both modes:
+
+.. code-block:: text
+
+   PASS  func FF hold: WNS 3.9 ps, TNS 0.0 ps, 0 endpoints below 0, worst
+         3.9 ps from g_tile[14].u_tile/u_word_port.word_data[63]$_DFFE_PP_/QN
+         to g_buffer[7].u_buffer.hold_data[63]$_DFFE_PP_/D
+   PASS  func SS setup: WNS 5.5 ps, TNS 0.0 ps, 0 endpoints below 0
+
+No sign-off ran on that layout, so its power and sign-off timing are not
+known; the added hold buffers draw some of the block's 1.38 mW of margin.
+
