@@ -133,12 +133,15 @@ Closed:
 
 Open:
 - Release 1.2 is not signed off: a clean `make signoff SIGNOFF_RECORD=1
-  SIGNOFF_RELEASE=1` of a commit with the clones fix and a top hold aim
-  that covers flat timing's gap is still to be run (about 3 h 40 min).
-- Flat timing's hold at FF misses by 2.4 ps on four ends from the tiles'
-  word ports into the sample buffers (run `rel15`), where the top's own
-  sign-off by the tiles' views reads +3.1 ps. The top ECO's hold aim of
-  4 ps no longer covers the gap.
+  SIGNOFF_RELEASE=1` of a commit with the clones fix (`b38ae9e`) and the
+  top's higher hold aim (`356521f`) is still to be run (about 3 h 40 min,
+  with 20 GB of free disk).
+- Flat timing's hold at FF missed by 2.4 ps in run `rel15` on four ends
+  from the tiles' word ports into the sample buffers, where the top's own
+  sign-off by the tiles' views read +3.1 ps. The top ECO now aims hold
+  10 ps above zero (commit `356521f`), and flat timing on the top rebuilt
+  so passed with +3.9 ps (run `dev-hold10`), but no sign-off has run on
+  that layout.
 - Margins stay thin in run `rel15`: top setup +4.9 ps (sign-off, at
   `u_out_gather.read_select`), top hold +3.1 ps (at the tiles' scan and
   converter pins), flat setup +5.5 ps; power 1.38 mW under the block's
