@@ -287,6 +287,11 @@ a cover and a case that must fail:
   ticks at least 28 cycles apart, which the proof bounds exactly (a gap of
   27 fails).
 
+In run ``rel15`` the top's draw caught 27 of 30 (90%) and 16 of 20 control
+mutants (80%). Its survivors are the two above and the SRAM wrapper's read
+register loaded after a write (``drx_sram_256x64.sv``, line 38), which was
+proved equivalent. The tile's draw caught 90% of both.
+
 Both mutants would show only at a tile's own pins or under frame markers
 that the specification forbids, so they need no further test and will
 survive every draw of sign-off's, which knows no input rules. That uses 2
