@@ -108,7 +108,14 @@ and the make was stopped before its own release items. While they ran, the
 machine's disk filled up with the builds of earlier runs: the block's
 release run stopped with ``ERROR crossings`` and the tile's with ``ERROR
 drc``, on files that could not be written. Both were stopped; the builds
-of earlier runs were removed.
+of earlier runs were removed. The tile's release run was then started again
+by hand on ``rel15``'s build, with the make's own command, and passed::
+
+   SIGNOFF PASS drx_tile: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+
+in 24.3 minutes. The block's release run was not started again, since it
+could not end within the session.
 
 Release 1.2 is therefore not signed off. The next clean run needs the
 clones fix and a top hold aim that covers flat timing's gap on the word

@@ -20,7 +20,9 @@ project's own checks failed and its release runs did not end (recorded in
 timing read -2.4 ps of hold at FF from a tile's word port into a sample
 buffer, and the equivalence checks gave no answer for the register clones,
 whose check counted the spare flops' tied clocks as a clock (fixed in
-`b38ae9e`); the release runs stopped when the machine's disk filled up. The
+`b38ae9e`); the release runs stopped when the machine's disk filled up.
+The tile's release run, started again by hand on that build, passed; the
+block's was not run again. The
 clean run before it, `rel14` (commit `645d036`), failed the top's coverage
 and mutants, whose extra bench did not build in sign-off's simulator.
 
