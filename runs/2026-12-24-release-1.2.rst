@@ -139,3 +139,14 @@ repaired 575, and its flow timing read setup +5.6 ps at SS and hold
 No sign-off ran on that layout, so its power and sign-off timing are not
 known; the added hold buffers draw some of the block's 1.38 mW of margin.
 
+
+On ``dev-hold10`` the block's power check alone
+(``signoff run signoff/drx_top.toml --only power``) read 27.97 mW for the
+block's own cells on the sustained workload, against 27.95 mW on ``rel15``,
+so the extra hold buffers cost 0.02 mW. That run had no tile sign-off in
+its build, so its total counts the SRAMs alone as macros (60.70 mW) and is
+not comparable with the goal. The check of the top's clones, with the
+control rule off, passed on the same layout::
+
+   drx_top: check of the 6 clones against their registers ended with exit 0 in 1 s
+   drx_top: PASS, final.odb equal to the RTL, in 13 s
