@@ -234,6 +234,9 @@ this size. The table gives the reason for each. Offsets are in cycles after
    * - top 91
      - lane, shifter copies not loaded in reset
      - As for top 2. Every dump follows a tick, which loads the copies.
+       ``tile_shift_load`` proves that the CIC reads the copies only after a
+       tick has loaded them since the lane's last reset, for any input after
+       the reset at power-up.
    * - top 94
      - resampler, coil 3: a new output goes to the window while the queue
        still drains
@@ -241,17 +244,27 @@ this size. The table gives the reason for each. Offsets are in cycles after
        ``14 + 4Rk`` falls into that span for no R from 8 to 64. A gate edge
        during an instant moves the grid, but then the output lost is one of
        the first four of the new readout, which the settling time discards.
-       The same change on coil 2 is caught by run ``rates`` at R = 21.
+       The same change on coil 2 is caught by run ``rates`` at R = 21. No
+       proof backs this row. The rules proved at the tile's pins also allow
+       ticks off the grid, such as 0, 43, 80 and 115 cycles after an
+       instant, and then an output does meet the draining queue.
    * - top 102
      - resampler, sum pipeline also issued in slots 128 to 131
      - These slots multiply zero taps into the accumulator. No term is
        resolved from them, and the next instant's first product starts the
        accumulator again from its start value. The mutant is equivalent.
+       ``tile_sum_slots`` proves that no resolve follows these slots and
+       that every stage register they write is written again by a product
+       of the tile before a resolve reads it, for any input.
    * - top 108
      - resampler, coil 2: every output goes through the queue
      - The queue adds five cycles before an output reaches the window, and
        every output reaches the lane at least 19 cycles before the next
-       instant freezes the window.
+       instant freezes the window. ``tile_queue_delay`` models the queue
+       flags of the mutant and proves that wherever coil 2's window is
+       held, both queues agree and both windows have taken the same eight
+       outputs since the last reset. It needs ticks at least 19 cycles
+       apart (18 fails) and eight ticks out of reset before an instant.
 
 Known weaknesses
 ----------------
@@ -267,7 +280,7 @@ that register after a write. Run ``rel11`` drew 26 of 30 at the top, with
 the second of these among its survivors. The top's two survivors in
 ``rel13`` lie in tile logic, and neither can show at the block's ports for
 inputs that the specification allows. Formal checks in ``tests/formal``
-(``make formal-mutants``, about 4 minutes) prove it in two parts, each with
+(``make formal-mutants``) prove it in two parts, each with
 a cover and a case that must fail:
 
 - The top, with its tiles, AXI4-Lite slave and SRAMs cut out, under frame
@@ -295,8 +308,33 @@ proved equivalent. The tile's draw caught 90% of both.
 Both mutants would show only at a tile's own pins or under frame markers
 that the specification forbids, so they need no further test and will
 survive every draw of sign-off's, which knows no input rules. That uses 2
-of the 4 misses that the bar of 85% of 30 allows. The four control
-survivors of ``rel13``'s top draw are not analysed.
+of the 4 misses that the bar of 85% of 30 allows.
+
+The four control survivors of the top's draw in ``rel15`` are top 91, 94,
+102 and 108 above, the rows written for the draw of release 1.0. Three of them are proved, each
+by a check in ``tests/formal`` with a cover and a case that must fail, which
+``make formal-mutants`` runs with the others (about 20 minutes):
+
+- ``tile_shift_load`` (top 91) proves that the CIC reads the lane's
+  shifter copies only after a tick has loaded them since the lane's reset.
+  It needs no input rule. Started without a reset, it fails.
+- ``tile_queue_delay`` (top 108) follows a model of the mutant's coil 2
+  queue and proves that both queues agree, and both windows hold the same
+  eight outputs, wherever the window is held. It takes ticks at least 19
+  cycles apart, which the top keeps, and eight ticks out of reset before an
+  instant. The settling time of the specification gives that rule, but no
+  check at the top proves it. A gap of 18 fails.
+- ``tile_sum_slots`` (top 102) proves that the products of slots 128 to 131
+  start no resolve and that the next instant's first product clears the
+  accumulator they leave. It needs no input rule. A case that takes the
+  accumulator as read by every product fails.
+
+Top 94 rests on reasoning only. Its reason holds on the decimation grid of
+one readout, and a tile check that takes the grid as an input rule was
+still undecided after 10 minutes, as was a check of that grid at the top's
+tile pins, so neither is part of the make targets. The rules that the top
+is proved to keep do not exclude the mutant, because ticks off the grid can
+bring an output of coil 3 while its queue drains.
 
 On the previous bench the draw with ``--seed 2`` caught 24 of 30 of the
 tile's mutants, below the bar of 85%, and 16 of 20. Two of its survivors were
