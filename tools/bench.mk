@@ -85,12 +85,13 @@ bench-revision-trial:
 	@echo "PASS  revision bench on revision 2"
 
 # ---------------------------------------------------------------------------
-# proofs that two surviving mutants, the reset of the tile's shift_in and a
-# queue flag test of the resampler, change no port for inputs that the
-# specification allows
+# proofs that surviving mutants of the tile's logic change no port for
+# inputs that the specification allows
 
 .PHONY: formal-mutants formal-mutants-bad formal-tile-queue formal-tile-shift formal-top-events \
-  formal-tile-queue-bad formal-tile-shift-bad formal-top-events-bad
+  formal-tile-queue-bad formal-tile-shift-bad formal-top-events-bad \
+  formal-tile-shift-load formal-tile-queue-delay formal-tile-sum-slots \
+  formal-tile-shift-load-bad formal-tile-queue-delay-bad formal-tile-sum-slots-bad
 
 SBY ?= sby
 FORMAL := $(BUILD)/formal
@@ -103,8 +104,10 @@ formal_task = mkdir -p $(FORMAL) && echo "formal $(1) $(2), log in $(FORMAL)/$(1
   if grep -q 'DONE ($(3), rc=0)' $(FORMAL)/$(1)_$(2).log; then echo "PASS  formal $(1) $(2) ends in $(3) as it must"; \
   else grep -E 'summary|DONE|ERROR' $(FORMAL)/$(1)_$(2).log | tail -5; echo "FAIL  formal $(1) $(2)"; exit 1; fi
 
-formal-mutants: formal-mutants-bad formal-tile-queue formal-tile-shift formal-top-events
-formal-mutants-bad: formal-tile-queue-bad formal-tile-shift-bad formal-top-events-bad
+formal-mutants: formal-mutants-bad formal-tile-queue formal-tile-shift formal-top-events \
+  formal-tile-shift-load formal-tile-queue-delay formal-tile-sum-slots
+formal-mutants-bad: formal-tile-queue-bad formal-tile-shift-bad formal-top-events-bad \
+  formal-tile-shift-load-bad formal-tile-queue-delay-bad formal-tile-sum-slots-bad
 
 # coil 2's queue never holds the entries in which the farrow mutant acts
 formal-tile-queue:
@@ -142,3 +145,29 @@ formal-top-events: $(FORMAL)/top.f
 
 formal-top-events-bad: $(FORMAL)/top.f
 	@$(call formal_task,top_tile_events,any_frame,FAIL)
+
+# the CIC reads the lane's shifter copies only after a tick has loaded them
+# since the lane's reset
+formal-tile-shift-load:
+	@$(call formal_task,tile_shift_load,prove,PASS)
+	@$(call formal_task,tile_shift_load,cover,PASS)
+
+formal-tile-shift-load-bad:
+	@$(call formal_task,tile_shift_load,no_start_reset,FAIL)
+
+# an output of coil 2 that takes the queue instead of the window reaches
+# the window before the next instant holds it
+formal-tile-queue-delay:
+	@$(call formal_task,tile_queue_delay,prove,PASS)
+	@$(call formal_task,tile_queue_delay,cover,PASS)
+
+formal-tile-queue-delay-bad:
+	@$(call formal_task,tile_queue_delay,short_gap,FAIL)
+
+# products issued in slots 128 to 131 reach no resolve of the polyphase sums
+formal-tile-sum-slots:
+	@$(call formal_task,tile_sum_slots,prove,PASS)
+	@$(call formal_task,tile_sum_slots,cover,PASS)
+
+formal-tile-sum-slots-bad:
+	@$(call formal_task,tile_sum_slots,no_restart,FAIL)
