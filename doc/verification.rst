@@ -310,10 +310,11 @@ that the specification forbids, so they need no further test and will
 survive every draw of sign-off's, which knows no input rules. That uses 2
 of the 4 misses that the bar of 85% of 30 allows.
 
-The four control survivors of the top's draw in ``rel15`` are top 91, 94,
-102 and 108 above, the rows written for the draw of release 1.0. Three of them are proved, each
-by a check in ``tests/formal`` with a cover and a case that must fail, which
-``make formal-mutants`` runs with the others (about 20 minutes):
+The four control survivors of the top's draw in ``rel15`` and ``rel16``
+are top 91, 94, 102 and 108 above, the rows written for the draw of
+release 1.0. Three of them are proved, each by a check in ``tests/formal``
+with a cover and a case that must fail, which ``make formal-mutants`` runs
+with the others (15 to 25 minutes, as the machine is loaded):
 
 - ``tile_shift_load`` (top 91) proves that the CIC reads the lane's
   shifter copies only after a tick has loaded them since the lane's reset.
@@ -321,9 +322,16 @@ by a check in ``tests/formal`` with a cover and a case that must fail, which
 - ``tile_queue_delay`` (top 108) follows a model of the mutant's coil 2
   queue and proves that both queues agree, and both windows hold the same
   eight outputs, wherever the window is held. It takes ticks at least 19
-  cycles apart, which the top keeps, and eight ticks out of reset before an
-  instant. The settling time of the specification gives that rule, but no
-  check at the top proves it. A gap of 18 fails.
+  cycles apart and eight ticks out of reset before an instant. A gap of 18
+  fails. The top keeps both rules at every tile's pins, the first through
+  the spacing of 32 cycles above. ``top_tile_settle`` proves the second on
+  the same cut of the top, with the output path and coefficient store also
+  cut out, and counts the ticks from the tile's reset leaf, two registers
+  behind its reset pin, exactly as the tile check does. The top gives 12
+  ticks, because a readout's first instant is issued with the tick that
+  ends period 12. With resets of 12 cycles, one short of what flushes the
+  sequence timing's event lines, an instant from before the reset reaches
+  the tiles and the rule fails.
 - ``tile_sum_slots`` (top 102) proves that the products of slots 128 to 131
   start no resolve and that the next instant's first product clears the
   accumulator they leave. It needs no input rule. A case that takes the
