@@ -91,7 +91,8 @@ bench-revision-trial:
 .PHONY: formal-mutants formal-mutants-bad formal-tile-queue formal-tile-shift formal-top-events \
   formal-tile-queue-bad formal-tile-shift-bad formal-top-events-bad \
   formal-tile-shift-load formal-tile-queue-delay formal-tile-sum-slots \
-  formal-tile-shift-load-bad formal-tile-queue-delay-bad formal-tile-sum-slots-bad
+  formal-tile-shift-load-bad formal-tile-queue-delay-bad formal-tile-sum-slots-bad \
+  formal-top-settle formal-top-settle-bad
 
 SBY ?= sby
 FORMAL := $(BUILD)/formal
@@ -105,9 +106,10 @@ formal_task = mkdir -p $(FORMAL) && echo "formal $(1) $(2), log in $(FORMAL)/$(1
   else grep -E 'summary|DONE|ERROR' $(FORMAL)/$(1)_$(2).log | tail -5; echo "FAIL  formal $(1) $(2)"; exit 1; fi
 
 formal-mutants: formal-mutants-bad formal-tile-queue formal-tile-shift formal-top-events \
-  formal-tile-shift-load formal-tile-queue-delay formal-tile-sum-slots
+  formal-tile-shift-load formal-tile-queue-delay formal-tile-sum-slots formal-top-settle
 formal-mutants-bad: formal-tile-queue-bad formal-tile-shift-bad formal-top-events-bad \
-  formal-tile-shift-load-bad formal-tile-queue-delay-bad formal-tile-sum-slots-bad
+  formal-tile-shift-load-bad formal-tile-queue-delay-bad formal-tile-sum-slots-bad \
+  formal-top-settle-bad
 
 # coil 2's queue never holds the entries in which the farrow mutant acts
 formal-tile-queue:
@@ -145,6 +147,14 @@ formal-top-events: $(FORMAL)/top.f
 
 formal-top-events-bad: $(FORMAL)/top.f
 	@$(call formal_task,top_tile_events,any_frame,FAIL)
+
+# the top gives every tile eight ticks out of reset before its first instant
+formal-top-settle: $(FORMAL)/top.f
+	@$(call formal_task,top_tile_settle,prove,PASS)
+	@$(call formal_task,top_tile_settle,cover,PASS)
+
+formal-top-settle-bad: $(FORMAL)/top.f
+	@$(call formal_task,top_tile_settle,short_reset,FAIL)
 
 # the CIC reads the lane's shifter copies only after a tick has loaded them
 # since the lane's reset
