@@ -15,7 +15,7 @@ tiles have 16 lanes and serve 64 coils. The converter ports carry those 16
 lanes, and the coils above 63 are outside the register map.
 
 Every figure below names the run that made it, as the table of runs lists it.
-Run ``rel15`` is the clean sign-off run of commit ``a8c32c8``, the candidate for release 1.2, whose whole sign-off passed at both levels and whose release runs did not end.
+Run ``rel16`` is the clean sign-off run of commit ``61db1ca``, release 1.2.
 Figures of the top that rest on the SRAM's typical-only view are estimates
 (see Estimates).
 
@@ -30,13 +30,13 @@ Outline
      - Run
    * - block die
      - 1100.952 by 183.600 um
-     - ``rel15``
+     - ``rel16``
    * - block core
      - 1098.360 by 181.440 um, 1.08 um inside the die on every side
-     - ``rel15``
+     - ``rel16``
    * - tile die
      - 61.560 by 123.120 um, sixteen in one row along the south edge
-     - ``rel15``
+     - ``rel16``
    * - routing layers
      - M1 to M7 at the block, M1 to M6 in the tiles, M8 and M9 for supply
      -
@@ -48,7 +48,7 @@ Pins
 ----
 
 Signal pins lie on the die edge. Positions are in um from the south-west
-corner, read from the block's layout of run ``rel15``. The east edge has
+corner, read from the block's layout of run ``rel16``. The east edge has
 no pins.
 
 .. list-table::
@@ -166,25 +166,25 @@ port registers to match it.
      - SS
      - FF
    * - mean insertion delay of ``clk`` at the registers of both levels
-     - 533.8 ps
-     - 339.7 ps
+     - 533.9 ps
+     - 339.8 ps
    * - mean insertion delay of ``aclk``
      - 541.3 ps
      - 336.2 ps
    * - lead of ``aclk_out`` over the AXI4-Lite port registers
      - 26.7 ps
      - 16.7 ps
-   * - clock latency inside a tile, from its pin (run ``rel13``)
-     - 207 ps
-     - 119 ps
+   * - mean clock arrival at a tile's registers, from its pin
+     - 218.3 ps
+     - 125.2 ps
 
 ``aclk_out`` is taken directly behind the divider's clock gate, ahead of the
 ``aclk`` tree. The AXI4-Lite master must run on it, and its own clock tree
 may take at most the lead above, or its paths into the block lose what the
 tree takes beyond it. The figures come from the port-register skew check
-on the sign-off parasitics of run ``rel15`` (the tile's latency from the
-tile's sign-off of run ``rel13``, not read again) and rest on the SRAM's
-typical-only timing view, so they are estimates.
+on the sign-off parasitics of run ``rel16`` (the tile's arrival from the
+tile's own sign-off) and rest on the SRAM's typical-only timing view, so
+they are estimates.
 
 Port budgets
 ------------
@@ -193,7 +193,7 @@ The block's constraints (``drx_top_func.sdc`` and ``drx_top_shift.sdc`` in
 the hand-off folder) give each port the share of the period that lies
 outside the block. Each budget counts from the mean clock arrival at the
 block's registers, and every port register sits within 30 ps of its clock's
-mean arrival (at most 10.9 ps in run ``rel15``). Each input is assumed
+mean arrival (at most 11.1 ps in run ``rel16``). Each input is assumed
 driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF.
 
 .. list-table::
@@ -264,12 +264,12 @@ folder.
    * - Views
      - Largest difference at SS
      - Largest difference at FF
-   * - ``drx_tile`` of run ``rel15``
+   * - ``drx_tile`` of run ``rel16``
      - 0.27 ps
      - 0.33 ps
-   * - ``drx_top`` of run ``rel15``
-     - 1.06 ps
-     - 0.62 ps
+   * - ``drx_top`` of run ``rel16``
+     - 1.09 ps
+     - 0.60 ps
 
 Resets
 ------
@@ -319,12 +319,12 @@ Both pins are at the centre of the south edge.
      - 32 a tile, 512 in all
      - 235 to 311
      - ``scan_in[0:511]``, ``scan_out[0:511]``, south
-     - ``rel15``
+     - ``rel16``
    * - top chains
      - 24
      - 324 to 404
      - ``scan_in[512:535]``, ``scan_out[512:535]``, north
-     - ``rel15``
+     - ``rel16``
 
 No chain is longer than 500 flops. The chains of the ASAP7 scan flops invert
 at every stage, so a chain with an odd count of flops returns its input
@@ -336,7 +336,7 @@ Power and IR drop
 
 Power is taken on the testbench's sustained workload (every coil at
 375 MS/s in and 5 MS/s out) at TT, from the sign-off runs of run
-``rel15``. The static drop is shared out between the levels: 1% a rail
+``rel16``. The static drop is shared out between the levels: 1% a rail
 inside a tile from its M6 pins and 2% at the block from the M9 straps, with
 ideal supplies at those pins. Your own drop to the M9 straps comes on top.
 
@@ -351,15 +351,15 @@ ideal supplies at those pins. Your own drop to the M9 straps comes on top.
      - 16.7 mW
      - 328.6 mW for the block, of which 267.9 mW is the sixteen tiles and
        32.7 mW the ten SRAMs
-     - ``rel15``
+     - ``rel16``
    * - static drop, ``VDD``
      - 0.38% (2.7 mV), limit 1%
      - 1.34% (9.4 mV), limit 2%
-     - ``rel15``
+     - ``rel16``
    * - static drop, ``VSS``
      - 0.39% (2.7 mV), limit 1%
      - 1.39% (9.7 mV), limit 2%
-     - ``rel15``
+     - ``rel16``
 
 The top's figure counts each tile with the 16.75 mW of the tile's own run,
 and each SRAM at its typical view's power, about 0.14 mW behind its clock
@@ -424,19 +424,19 @@ each cluster's place and cells.
    * - clusters
      - 32, on a 14 um grid
      - 92, on a 26 by 20 um grid
-     - ``rel15``
+     - ``rel16``
    * - spare gates
      - 384, 1.48% of the tile's cells
-     - 1104, 2.75% of the block's own cells
-     - ``rel15``
+     - 1104, 2.72% of the block's own cells
+     - ``rel16``
    * - spare flops
      - 32
      - 92
-     - ``rel15``
+     - ``rel16``
    * - farthest register from a full cluster
      - 16.8 um, limit 20 um
      - 25.5 um, limit 30 um
-     - ``rel15``
+     - ``rel16``
 
 The reach counts, as a wire runs, from each register to the farthest cell
 of its nearest full cluster (``make check-spares``). In the block, the

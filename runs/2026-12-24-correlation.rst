@@ -631,3 +631,9 @@ tables as the check wrote them:
    hold    20 g_tile[12].u_tile/scan_in[31]                                                 4.20      5.40    1.21
 
    largest difference 1.91 ps, 0 ends over 3.0 ps
+
+On release 1.2's run ``rel16`` the same tables (``make correlation-tile
+correlation-top`` on its build) were again within 3 ps at all 160 ends,
+the largest difference 2.08 ps at the tile in shift mode and 1.92 ps at the
+top. The top's hold ends moved to +0.81 to +0.85 ps, with its higher hold
+aim.

@@ -100,8 +100,9 @@ Trials on the bases of run rel14
 --------------------------------
 
 The trials below ran on copies of the final layouts of run ``rel14``
-(commit ``645d036``), which are the layouts of release 1.2's commit too,
-since the later commits change no input of the flow. Both ran from an empty
+(commit ``645d036``). The tile's is the layout of release 1.2 too, and the
+top's is not, since release 1.2 aims the top ECO's hold higher (see On
+release 1.2's top). Both ran from an empty
 ECO folder on 4 threads: ``make eco-trial-tile`` and ``make eco-top
 ECO_PATCH=eco/top_trial.patch`` with the top's sign-off after it.
 
@@ -418,6 +419,39 @@ Runs that failed
 - The second sign-off run ended in ``ERROR drc`` (``FileNotFoundError`` on
   ``drc/window32.log``), because its output folder was emptied while the deck
   ran. The third run, above, passed.
+
+On release 1.2's top
+--------------------
+
+Release 1.2's top (run ``rel16``, commit ``61db1ca``) carries 457 hold
+buffers of its ECO where ``rel14``'s carries 90. The top's trial ran again
+on that base, in the release run's build after its items had ended or beside
+its last one: ``make eco-top ECO_PATCH=eco/top_trial.patch`` and then
+``signoff run signoff/drx_top_eco.toml --only frozen,equiv,routing,slack``.
+DRC and LVS of this trial have not run on this base.
+
+.. code-block:: text
+
+   2 registers to rewire, 3 gates of the new netlist in their cones, 10 cut nets, 2 revision bits; 14 s
+   patch of 5 spare gates, 1 spare flops and 2 revision bits
+   PASS  9221 endpoints of the ECO's netlist proved equal to the new netlist's, 7 s
+   nets with changed pins: 16, wire length after the ECO
+   nets rerouted: 740, of them 724 whose pins did not change
+   detailed route rounds 1, router violations 0, unrouted nets 0
+
+The stage took 3 min 1 s on 4 threads and used the same cells as on
+``rel14``'s base: cluster 040's two NAND2, NOR2 and two inverters, and its
+flop. Sign-off's verdicts:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  frozen       3 of 3 items passed, 194 s
+   PASS  slack        36 of 36 items passed, 945 s
+   PASS  routing      6 of 6 items passed, 1242 s
+
+Slack after the change read +5.6 ps setup at SS and +9.7 ps hold at FF,
+against +5.1 and +9.1 ps of the base's own sign-off.
 
 What was not checked
 --------------------

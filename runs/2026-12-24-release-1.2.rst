@@ -150,3 +150,107 @@ control rule off, passed on the same layout::
 
    drx_top: check of the 6 clones against their registers ended with exit 0 in 1 s
    drx_top: PASS, final.odb equal to the RTL, in 13 s
+
+Run rel16
+---------
+
+Run ``rel16`` took commit ``61db1ca``, which holds the clones fix
+(``b38ae9e``) and the top ECO's hold aim of 10 ps (``356521f``), and started
+at 03:50 UTC on 25 December with 62 GB of free disk. Its items:
+
+.. code-block:: text
+
+   item                 result    minutes  note
+   drx_tile             PASS          0.9
+   drx_top              PASS          8.9
+   signoff-drx_tile     PASS         25.3  SIGNOFF PASS drx_tile: 27 passed
+   signoff-drx_top      PASS         86.0  SIGNOFF PASS drx_top: 29 passed
+   check-floorplan      PASS          0.1
+   check-spares         PASS          0.3
+   reset-x              PASS          0.0
+   bench-revision       PASS          0.2
+   formal-mutants       PASS          6.8
+   scan-shift           PASS         12.2
+   integration-sources  PASS          0.1
+   flat-timing          PASS          1.0
+   loads                PASS          0.2
+   port-skew            PASS          0.5
+   slvt                 PASS          0.0
+   integration-bad      PASS          0.9
+   views-check          PASS          0.1
+   views-check-bad      PASS          0.0
+   equiv-tile           PASS          0.3
+   equiv-top            PASS          0.2
+   handoff              PASS          0.3
+   release-drx_tile     PASS         21.8  SIGNOFF PASS drx_tile: 28 passed
+   release-drx_top      PASS         75.1  SIGNOFF PASS drx_top: 30 passed
+   sign-off: 23 passed, 0 failed
+
+Every item passed, and the run ended at 07:51 UTC, 4 h 1 min after its
+start. The release runs' verdicts in full::
+
+   SIGNOFF PASS drx_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS drx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.2 is signed off at commit ``61db1ca``. Nothing failed and no item
+was left out. The later commits add the proofs of three control mutant
+survivors to ``make formal-mutants`` and change no input of the flow or of
+sign-off's configurations, so this run's ``formal-mutants`` item ran the
+three proofs of commit ``61db1ca`` only.
+
+The layouts of both levels came out as those of ``rel15`` and
+``dev-hold10``: the tile's is the same, and the top's ECO inserted 457 hold
+buffers where ``rel15``'s inserted 90, for flow timing of +5.6 ps setup at
+SS and +7.5 ps hold at FF. Flat timing passed in both modes, with the same
+worst hold end as on ``dev-hold10``::
+
+   PASS  func FF hold: WNS 3.9 ps, TNS 0.0 ps, 0 endpoints below 0, worst
+         3.9 ps from g_tile[14].u_tile/u_word_port.word_data[63]$_DFFE_PP_/QN
+         to g_buffer[7].u_buffer.hold_data[63]$_DFFE_PP_/D
+   PASS  func SS setup: WNS 5.5 ps, TNS 0.0 ps, 0 endpoints below 0
+
+The checks of the register clones passed at both levels with the control
+rule off::
+
+   drx_tile: check of the 15 clones against their registers ended with exit 0 in 1 s
+   drx_top: check of the 6 clones against their registers ended with exit 0 in 1 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel15``
+     - ``rel16``
+   * - block power on the sustained workload
+     - 328.62 mW
+     - 328.64 mW (limit 330)
+   * - of which the top's own cells
+     - 27.95 mW
+     - 27.97 mW
+   * - top setup at SS, sign-off
+     - +4.86 ps
+     - +5.08 ps (``u_out_gather.fifo_count[4]``)
+   * - top hold at FF, sign-off
+     - +3.13 ps
+     - +9.14 ps (``g_tile[10].u_tile/scan_in[11]``)
+   * - flat hold at FF
+     - -2.4 ps
+     - +3.9 ps
+   * - flat setup at SS
+     - +5.5 ps
+     - +5.5 ps
+   * - top cells routed
+     - 41,489
+     - 41,856
+   * - spare gates at the top
+     - 2.75% of its cells
+     - 2.72% of its cells
+   * - flow's final slack less sign-off's, largest
+     - 2.08 ps
+     - 2.08 ps (tile shift), 1.92 ps at the top
+
+The tile's figures are those of ``rel15``: 16.75 mW, setup +33.6 ps, hold
++8.8 ps, IR drop 0.39%. The top's IR drop stays at 1.39%. The correlation
+tables were taken on this run's build (``make correlation-tile
+correlation-top``) after the release run of the tile, and all four are
+within 3 ps. ``runs/signoff.csv`` is the file that this run recorded.
