@@ -427,8 +427,8 @@ Release 1.2's top (run ``rel16``, commit ``61db1ca``) carries 457 hold
 buffers of its ECO where ``rel14``'s carries 90. The top's trial ran again
 on that base, in the release run's build after its items had ended or beside
 its last one: ``make eco-top ECO_PATCH=eco/top_trial.patch`` and then
-``signoff run signoff/drx_top_eco.toml --only frozen,equiv,routing,slack``.
-DRC and LVS of this trial have not run on this base.
+``signoff run signoff/drx_top_eco.toml --only frozen,equiv,routing,slack``,
+then ``--only drc,lvs`` in a run of its own once the release run had ended.
 
 .. code-block:: text
 
@@ -449,8 +449,10 @@ flop. Sign-off's verdicts:
    PASS  frozen       3 of 3 items passed, 194 s
    PASS  slack        36 of 36 items passed, 945 s
    PASS  routing      6 of 6 items passed, 1242 s
+   PASS  lvs          7 of 7 items passed, 411 s
+   PASS  drc          3 of 3 items passed, 2846 s
 
-Slack after the change read +5.6 ps setup at SS and +9.7 ps hold at FF,
+The two runs took 20 min 45 s and 47 min 28 s. Slack after the change read +5.6 ps setup at SS and +9.7 ps hold at FF,
 against +5.1 and +9.1 ps of the base's own sign-off.
 
 What was not checked

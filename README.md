@@ -124,7 +124,9 @@ Closed:
   against the routed layouts, equivalence, power breakdown by unit and cell
   class, correlation of the flow's final slack with sign-off's
 - release 1.2: spare clusters and the metal revision at both levels, the
-  metal-only ECO stage with a trial at each level, the final extraction
+  metal-only ECO stage with a trial at each level on the release's own
+  layouts (the top's on `rel16`, with its six sign-off checks passing in
+  two runs), the final extraction
   brought to sign-off's, block power 328.64 mW against 330 and tile
   16.75 mW against 16.9 (run `rel16`)
 - mutant survivors: the two of release 1.1 and three of the four control
@@ -137,11 +139,6 @@ Open:
   `u_out_gather.fifo_count[4]`), flat hold +3.9 ps at FF (a tile's word port
   into a sample buffer), flat setup +5.5 ps; power 1.36 mW under the
   block's goal and 0.15 mW under the tile's.
-- The top's metal-only ECO trial passed all six of its sign-off checks on
-  the base of run `rel14` (`runs/2026-12-24-metal-eco-trial.rst`). On
-  release 1.2's own base (`rel16`), whose top has 367 more hold buffers,
-  the trial passed frozen, equivalence, routing and slack; its DRC and LVS
-  on that base have not run.
 - The trials' sign-off ran six checks, not a whole run: the design's RTL of
   a whole run would still be the base's. The stage rewires register data
   only; a change of a clock gate's enable, an output port or a macro pin
