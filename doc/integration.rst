@@ -365,8 +365,9 @@ The top's figure counts each tile with the 16.75 mW of the tile's own run,
 and each SRAM at its typical view's power, about 0.14 mW behind its clock
 gate, plus the 3 mW that the sign-off configuration adds for it. The
 hand-off folder of each level holds its power broken down by unit and cell
-class (``drx_tile_power.tsv``, ``drx_top_power.tsv``). In run ``first-signoff`` the worst drop of the
-top lay at the coefficient SRAMs at the centre of the spine.
+class (``drx_tile_power.tsv``, ``drx_top_power.tsv``). In run ``rel16`` the
+worst drop of the top's ``VDD`` lay at the tiles' supply pins, 65.7 um above
+the south edge, within 0.1 mV from tile to tile.
 
 Spare cells and metal-only changes
 ----------------------------------
