@@ -367,7 +367,8 @@ gate, plus the 3 mW that the sign-off configuration adds for it. The
 hand-off folder of each level holds its power broken down by unit and cell
 class (``drx_tile_power.tsv``, ``drx_top_power.tsv``). In run ``rel16`` the
 worst drop of the top's ``VDD`` lay at the tiles' supply pins, 65.7 um above
-the south edge, within 0.1 mV from tile to tile.
+the south edge, the deepest at tiles 10 and 0 and 4.4 mV less deep at the
+shallowest tile.
 
 Spare cells and metal-only changes
 ----------------------------------
