@@ -129,3 +129,72 @@ their ``+test=`` argument.
        ``aclk`` tree, so it leads the mean port-register arrival. The lead is
        measured at both corners and published for the master's tree.
      - port-register skew check (``make port-skew``) at SS and FF
+
+Metal-only change of release 1.3
+--------------------------------
+
+The plan for release 1.3, the loss flag in ``STATUS`` bit 3 made in metal
+alone on release 1.2's layout, was reviewed in the same way before the change
+was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - The change written into ``rtl/`` and ``tb/``: the base's synthesis
+       reads ``rtl/``, so the release run lays the top out again instead of
+       rebuilding release 1.2's, and the locked bench no longer equals the
+       lock.
+     - high
+     - ``rtl/``, ``tb/`` and the base's scripts stay as in release 1.2. The
+       RTL and bench change is one patch in ``eco/`` that make applies to a
+       copy. The change has its own sign-off configuration with the same
+       limits, a ``[frozen]`` table, its own goals and a design that names the
+       patched copy.
+     - release run: the base's final DEF and netlists equal release 1.2's
+       digests (``make check-base``), ``lock`` and ``frozen`` pass in the
+       change's whole run
+   * - A ``STATUS`` read is passed to the core and ``arst_n`` falls before
+       ``axi_rvalid``. The core clears bit 3, the slave drops the answer,
+       and the loss is never reported.
+     - high
+     - The interface specification states the exception to the cycle: a
+       read that the core has served clears the bit even when a reset of the
+       slave alone drops its answer, and ``LOST`` still counts the loss.
+     - bench case of a slave reset during a ``STATUS`` read after a loss
+       (patched bench, run ``axi_reset``)
+   * - The bench cannot force or preload ``LOST``, and saturating it takes
+       about 1.3e12 cycles, so a loss with ``LOST`` saturated is never
+       tested.
+     - medium
+     - The saturated case is tested outside sign-off's bench.
+     - ``make bench-loss-flag`` (a unit bench with ``LOST`` loaded near
+       saturation), listed in the verification plan
+   * - The new register takes a spare flop whose scan pins stay tied. Once
+       its clock leaves the tie cell, the floorplan check finds a flop on no
+       chain, and full scan is lost.
+     - high
+     - The stage stitches the new register into a chain in metal (scan
+       enable from the scan enable net, scan in from a neighbouring chain
+       flop, shift hold padded with spare buffers), and the chain order in
+       the hand-off follows.
+     - ``make scan-shift`` through the changed chain, floorplan and scan
+       checks on the changed top
+   * - After the change, the spare share and reach are counted as if
+       nothing were taken. A cluster that gives up its only flop is no
+       longer complete, on a 26 by 20 um grid with 25.5 um already the
+       worst reach.
+     - medium
+     - The spare check leaves used cells out of the counts and of a
+       cluster's completeness and marks them in the spare map.
+     - ``make check-spares`` on the changed top, and its case of a used
+       cell that must fail
+
+The reviewers also noted that a first trial of a sticky flag through the
+read result needed 19 spare gates against 12 in a cluster, that release
+1.2's own top trial rerouted 724 neighbour nets, and that the GDS writer's
+timestamps keep two GDS files of one layout from having equal digests.

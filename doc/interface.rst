@@ -249,10 +249,10 @@ a write-only word, a write with any strobe low) gets SLVERR and has no
 effect, and a read then returns 0.
 
 The metal revision in bits 7:0 of ``ID`` counts changes made in the metal
-layers alone. It reads 0x01 in this release, and a later metal-only change
-sets it to the next value. Each bit is driven by one of two tie cells, one
-of each value, placed side by side, so that the change moves the bit's wire
-from one cell to the other.
+layers alone. It reads 0x01 in release 1.2 and 0x02 in release 1.3, which
+adds the loss flag in ``STATUS`` bit 3 (see Loss flag below). Each bit is
+driven by one of two tie cells, one of each value, placed side by side, so
+that a change moves the bit's wire from one cell to the other.
 
 .. list-table::
    :header-rows: 1
@@ -265,13 +265,16 @@ from one cell to the other.
    * - 0x0000
      - ``ID``
      - read
-     - 0x44525801
-     - bits 31:8 block name 0x445258, bits 7:0 metal revision (0x01)
+     - 0x44525801 (1.2), 0x44525802 (1.3)
+     - bits 31:8 block name 0x445258, bits 7:0 metal revision (0x01 in
+       release 1.2, 0x02 in release 1.3)
    * - 0x0004
      - ``STATUS``
      - read
      - 0
-     - bit 0 readout open, bit 1 active bank, bit 2 swap pending
+     - bit 0 readout open, bit 1 active bank, bit 2 swap pending; bit 3 an
+       instant was lost since the last ``STATUS`` read (release 1.3, reads 0
+       in release 1.2)
    * - 0x0008
      - ``LOST``
      - read
@@ -339,6 +342,51 @@ apply waits for the next gate. ``STATUS`` bit 0 is set at the gate apply and
 cleared when the gate is seen low or a new rising edge arrives. ``ISSUED``
 counts admitted and lost instants, and both counters change one cycle after
 the instant's issue.
+
+Loss flag
+~~~~~~~~~
+
+In release 1.3, ``STATUS`` bit 3 tells the host that an instant was lost
+since it last read ``STATUS``, so that one read a readout is enough to
+poll. Release 1.2 reads the bit as 0, and the host compares ``LOST`` with
+its last value instead.
+
+The bit is set by every lost instant, in the cycle in which ``LOST``
+counts it. It is also set once ``LOST`` has saturated at 0xFFFFFFFF and no
+longer counts. A read of ``STATUS`` clears the bit in the cycle in which it
+takes the register's value, and reads of other registers leave it as it
+is. A core reset clears it, and a reset of the slave alone leaves it as it
+is. Writes to ``STATUS`` get SLVERR as before and change nothing.
+
+A register read takes its value at the ``clk`` edge ``h + 4``, where
+``h`` is the edge of the address handshake at the port, so ``axi_rvalid``
+rises at ``h + 8``. A read that waits behind a write in the core takes its
+value later, at the edge at which the core serves it. The cycle is the same
+as for a read of ``LOST``. With ``s`` the edge at which a ``STATUS`` read
+takes its value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loss counted by ``LOST`` at edge ``e``
+     - Reported by
+   * - ``e < s``
+     - this read
+   * - ``e = s``
+     - the next read of ``STATUS``; this read returns bit 3 as it was before
+       the loss (as ``LOST`` read at ``s`` returns the value before it)
+   * - ``e > s``
+     - the next read of ``STATUS``
+
+A read that the core has served clears the bit even when its answer does
+not reach the port. This happens when the slave alone is reset while the
+read is in the core: if the slave's reset takes effect at any ``aclk`` edge
+from ``h + 2`` to ``h + 8`` (two to three ``aclk`` cycles after ``arst_n``
+falls at the port), the core still serves the read at ``h + 4`` and clears
+bit 3, and the slave drops the answer (see AXI4-Lite transfers). A loss
+that only that answer would have reported is then not reported in
+``STATUS``, although ``LOST`` counts it. After a reset of the slave alone,
+read ``LOST`` once to catch such a loss.
 
 Word ``w`` of a bank is tap ``w mod 8`` of branch ``w / 8``. Its bits 15:0 are
 ``c0``, 31:16 ``c1``, 47:32 ``c2`` and 63:48 ``c3``. The coefficient SRAMs are
@@ -411,6 +459,14 @@ Where requests meet
        the next admitted instant has the loss bit
    * - a read of ``LOST`` or ``ISSUED`` in a cycle that changes it
      - the read returns the value before the change
+   * - a read of ``STATUS`` in the cycle in which a loss sets bit 3
+       (release 1.3)
+     - the read returns bit 3 as before the loss and the bit stays set, so
+       the next read of ``STATUS`` reports the loss
+   * - a reset of the slave alone while a ``STATUS`` read is in the core
+       (release 1.3)
+     - the core clears bit 3 and the answer is dropped; ``LOST`` still
+       counts the loss
 
 Output stream
 -------------

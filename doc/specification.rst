@@ -448,6 +448,27 @@ Lanes near the centre get the same depth as the far ones. No register of any
 broadcast drives more than 32 loads, counted through buffers. The last stages
 are cloned from placed timing.
 
+Register block
+--------------
+
+The register block takes the AXI4-Lite requests at the west end of the
+spine, next to the slave, and serves them at the centre, beside the sequence
+timing unit whose status and counters it reads. A register read takes its
+value four ``clk`` cycles after its handshake at the port and is answered
+four cycles later (Register map and AXI4-Lite transfers in the interface
+specification).
+
+Release 1.3 adds one register to it, the loss flag in ``STATUS`` bit 3. The
+sequence timing unit's loss register, which also makes ``LOST`` count, sets
+the flag, so the flag is set in the same cycle as ``LOST`` changes and is
+still set once ``LOST`` has saturated. A ``STATUS`` read clears it in the
+cycle in which it takes its value, and a loss in that same cycle wins. The
+change was made in the metal and via layers alone, on release 1.2's layout:
+the flag and its gates are spare cells of the clusters beside the register
+block, the flag is stitched into a scan chain there, and the metal revision
+in ``ID`` goes from 0x01 to 0x02. Release 1.2 has no flag and reads bit 3 as
+0.
+
 Resets
 ------
 
