@@ -170,9 +170,9 @@ include $(wildcard flow/top/top.mk)
 include tools/eco.mk
 
 # ---------------------------------------------------------------------------
-# spare cells of the final layouts, and the check's bad input
+# spare cells of the final layouts, and the check's bad inputs
 
-.PHONY: check-spares check-spares-tile check-spares-top check-spares-bad
+.PHONY: check-spares check-spares-tile check-spares-top check-spares-bad check-spares-used-bad
 SPARES := $(BUILD)/spares
 
 check-spares: check-spares-bad check-spares-tile check-spares-top
@@ -185,16 +185,38 @@ $(SPARES)/drx_top_spares.tsv: $(TOP)/11_eco.done checks/spares.py checks/layout_
 	@mkdir -p $(SPARES)
 	python3 checks/spares.py top $(TOP)/final.def --lef $(TILE_LEF) --map $@ --revision $(SPARES)/drx_top_revision.tsv
 
+# Another top layout, such as a metal-only ECO's (build/eco/drx_top/final.def),
+# is checked on every call, and its maps in $(SPARES)/eco are kept when it
+# fails, so that the used cells can be read there.
+SPARES_TOP_DEF ?= $(TOP)/final.def
+
+.PRECIOUS: $(SPARES)/eco/drx_top_spares.tsv
+$(SPARES)/eco/drx_top_spares.tsv: $(SPARES_TOP_DEF) checks/spares.py checks/layout_db.py FORCE
+	@mkdir -p $(dir $@)
+	python3 checks/spares.py top $(SPARES_TOP_DEF) --lef $(TILE_LEF) --map $@ --revision $(dir $@)drx_top_revision.tsv
+
 check-spares-tile: $(SPARES)/drx_tile_spares.tsv
-check-spares-top: $(SPARES)/drx_top_spares.tsv
+check-spares-top: $(if $(filter $(TOP)/final.def,$(SPARES_TOP_DEF)),$(SPARES)/drx_top_spares.tsv,$(SPARES)/eco/drx_top_spares.tsv)
 
 # A register 160 um from the only cluster must fail.
-check-spares-bad:
+check-spares-bad: check-spares-used-bad
 	@if python3 checks/spares.py tile tests/cases/spares/far.def > $(BUILD)/spares_bad.log 2>&1; then \
 	  echo "FAIL  the spare check passed a register 160 um from the only cluster"; exit 1; fi
 	@grep -q 'reg_far at 160.4 um' $(BUILD)/spares_bad.log || \
 	  { echo "FAIL  the spare check failed without naming the far register"; cat $(BUILD)/spares_bad.log; exit 1; }
 	@echo "PASS  the spare check fails on a register 160 um from the only cluster"
+
+# A register in reach of one cluster only, whose flop is in use, must fail
+# on reach alone. Counted free, that flop would pass it at 16.4 um.
+check-spares-used-bad:
+	@if python3 checks/spares.py tile tests/cases/spares/used.def > $(BUILD)/spares_used_bad.log 2>&1; then \
+	  echo "FAIL  the spare check passed a register whose only cluster in reach has used its flop"; exit 1; fi
+	@grep -q '^cluster 0 has 1 in use (no longer complete, no free flop): spare_000_flop$$' $(BUILD)/spares_used_bad.log || \
+	  { echo "FAIL  the spare check did not find the used spare flop"; cat $(BUILD)/spares_used_bad.log; exit 1; }
+	@grep -q '^FAIL  spares of spare_used: 2 of 2 registers lie over 20 um from a complete cluster, the farthest reg_lone at 66.4 um$$' \
+	  $(BUILD)/spares_used_bad.log || \
+	  { echo "FAIL  the spare check failed without naming reg_lone, or for more than its reach"; cat $(BUILD)/spares_used_bad.log; exit 1; }
+	@echo "PASS  the spare check fails on a register whose only cluster in reach has used its flop"
 
 # the project's own checks, equivalence and continuous integration
 include tools/checks.mk

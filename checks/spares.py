@@ -30,6 +30,7 @@ KINDS = {
 }
 SIZES = {"inverter": 2, "buffer": 2}
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+CLUSTER = re.compile(r"^(spare_\d+)_")
 REVISION = re.compile(r"u_revision\.g_bit\[(\d+)\]\.u_tie_(high|low)$")
 PARTNER_GAP = 3.0
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "ENDCAP", "CORE ENDCAP", "CORE ANTENNACELL")
@@ -44,6 +45,23 @@ def kind_of(master):
         if pattern.match(master):
             return kind
     return None
+
+
+def in_use(design, lef, name):
+    """A spare is free only while every signal input is on its cluster's tie
+    net and no output is on a net, loaded or not. The metal ECO takes spares
+    by this rule, so a cell that it would refuse is never counted free."""
+    tie = CLUSTER.match(name.replace("\\", "")).group(1) + "_low"
+    pins = design.inst_pins.get(name, {})
+    for pin, entry in lef.masters[design.components[name]["master"]]["pins"].items():
+        if entry["use"] in ("POWER", "GROUND"):
+            continue
+        net = pins.get(pin)
+        if entry["direction"] in ("OUTPUT", "INOUT") and net:
+            return True
+        if entry["direction"] in ("INPUT", "INOUT") and net != tie:
+            return True
+    return False
 
 
 def main():
@@ -87,11 +105,15 @@ def main():
         elif master in flops:
             registers.append(name)
 
-    # mix and use of each cluster
+    # Mix and use of each cluster. A used cell counts as the level's own
+    # logic, and a used flop as one of its registers.
     complete = {}
-    gates = spare_flops = used = 0
+    used = {}
+    used_up = {}
+    gates = spare_flops = 0
     for index, members in sorted(clusters.items()):
-        found = {}
+        built = {}
+        free = {}
         for name in members:
             master = design.components[name]["master"]
             kind = kind_of(master)
@@ -100,29 +122,48 @@ def main():
             if kind is None:
                 problems.append(f"spare {name} is a {master}, of no spare kind")
                 continue
-            found.setdefault(kind, set()).add(master)
+            built.setdefault(kind, set()).add(master)
+            if in_use(design, lef, name):
+                used.setdefault(index, []).append(name)
+                if kind == "flop":
+                    registers.append(name)
+                continue
+            free.setdefault(kind, set()).add(master)
             if kind == "flop":
                 spare_flops += 1
             else:
                 gates += 1
-            outputs = [design.inst_pins.get(name, {}).get(pin) for pin in lef.output_pins(master)]
-            if any(net and len(design.nets.get(net, [])) > 1 for net in outputs):
-                used += 1
-        missing = [kind for kind in KINDS if len(found.get(kind, ())) < SIZES.get(kind, 1)]
+        missing = [kind for kind in KINDS if len(built.get(kind, ())) < SIZES.get(kind, 1)]
         if missing:
             problems.append(f"cluster {index} lacks {', '.join(missing)}")
+            continue
+        short = [kind for kind in KINDS if len(free.get(kind, ())) < SIZES.get(kind, 1)]
+        if short:
+            used_up[index] = short
         else:
-            complete[index] = [centre(design.box(name, lef)) for name in members]
+            taken = used.get(index, [])
+            complete[index] = [centre(design.box(name, lef)) for name in members if name not in taken]
     if not clusters:
         problems.append("no spare cells")
 
+    # cells in use
+    in_use_count = sum(len(names) for names in used.values())
+    for index, names in sorted(used.items()):
+        if index in complete:
+            state = "still complete"
+        elif index in used_up:
+            state = f"no longer complete, no free {', '.join(used_up[index])}"
+        else:
+            state = "incomplete as built"
+        print(f"cluster {index} has {len(names)} in use ({state}): {' '.join(sorted(names))}")
+
     # amount
-    own = cells - sum(len(members) for members in clusters.values())
+    own = cells - sum(len(members) for members in clusters.values()) + in_use_count
     share = 100.0 * gates / own if own else 0.0
     if share < limits["gate_pct"]:
-        problems.append(f"{gates} spare gates are {share:.2f}% of {own} cells, under {limits['gate_pct']}%")
+        problems.append(f"{gates} free spare gates are {share:.2f}% of {own} cells, under {limits['gate_pct']}%")
     if spare_flops < limits["flops"]:
-        problems.append(f"{spare_flops} spare flops, under {limits['flops']}")
+        problems.append(f"{spare_flops} free spare flops, under {limits['flops']}")
 
     # Reach: the farthest cell of the nearest complete cluster, measured
     # as a wire runs, between the middles of the cells.
@@ -132,25 +173,36 @@ def main():
     if complete and registers:
         for name in registers:
             x, y = centre(design.box(name, lef))
-            distance = min(max(abs(x - cx) + abs(y - cy) for cx, cy in places) for places in complete.values())
+            distance, nearest = min((max(abs(x - cx) + abs(y - cy) for cx, cy in places), index)
+                                    for index, places in complete.items())
             if distance > worst[0]:
                 worst = (distance, name)
             if distance > reach:
-                far.append(name)
+                far.append((distance, name, nearest))
     elif not registers:
         problems.append("no registers")
+    elif not complete:
+        problems.append("no complete cluster")
+    for distance, name, nearest in sorted(far, reverse=True)[:20]:
+        print(f"{name} lies {design.um(distance):.1f} um from its nearest complete cluster, {nearest}")
+    if len(far) > 20:
+        print(f"and {len(far) - 20} more registers over {limits['reach_um']:.0f} um")
     if far:
         problems.append(f"{len(far)} of {len(registers)} registers lie over {limits['reach_um']:.0f} um from "
                         f"a complete cluster, the farthest {worst[1]} at {design.um(worst[0]):.1f} um")
 
-    # spare map
-    if options.map and complete:
-        lines = ["cluster\tx_um\ty_um\tcells"]
+    # Spare map. A used cell gets a third field, so that each entry still
+    # splits at its first colon into name and master.
+    if options.map and clusters:
+        lines = ["cluster\tx_um\ty_um\tcomplete\tused\tcells"]
         for index, members in sorted(clusters.items()):
             x = sum(centre(design.box(name, lef))[0] for name in members) / len(members)
             y = sum(centre(design.box(name, lef))[1] for name in members) / len(members)
-            listed = " ".join(f"{name}:{design.components[name]['master']}" for name in sorted(members))
-            lines.append(f"{index}\t{design.um(x):.2f}\t{design.um(y):.2f}\t{listed}")
+            taken = used.get(index, [])
+            listed = " ".join(f"{name}:{design.components[name]['master']}" + (":used" if name in taken else "")
+                              for name in sorted(members))
+            lines.append(f"{index}\t{design.um(x):.2f}\t{design.um(y):.2f}\t{'yes' if index in complete else 'no'}\t"
+                         f"{len(taken)}\t{listed}")
         Path(options.map).write_text("\n".join(lines) + "\n")
         print(f"spare map in {options.map}")
 
@@ -190,8 +242,8 @@ def main():
         Path(options.revision).write_text("\n".join(lines) + "\n")
         print(f"metal revision 0x{value:02X}, its tie cells in {options.revision}")
 
-    summary = (f"{len(clusters)} clusters, {gates} spare gates ({share:.2f}% of {own} cells), {spare_flops} spare "
-               f"flops, {used} in use; every one of {len(registers)} registers within "
+    summary = (f"{len(clusters)} clusters, {gates} free spare gates ({share:.2f}% of {own} cells), {spare_flops} free "
+               f"spare flops, {in_use_count} cells in use; every one of {len(registers)} registers within "
                f"{design.um(worst[0]):.1f} um of a complete cluster (limit {limits['reach_um']:.0f})")
     if problems:
         print(f"FAIL  spares of {design.design}: {'; '.join(problems[:6])}")
