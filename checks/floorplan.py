@@ -110,7 +110,7 @@ def flow_text(folder):
 
 
 class Level:
-    def __init__(self, level, folder, flow, lef_files, floorplan, placed):
+    def __init__(self, level, folder, flow, lef_files, floorplan, placed, placed_def=None):
         self.level = level
         self.folder = Path(folder)
         self.flow = Path(flow) if flow else ROOT / "flow" / level
@@ -131,12 +131,16 @@ class Level:
         self.flops = kit_flops()
         self.floorplan_name = floorplan
         self.placed_name = placed
+        self.paths = {stage: self.folder / f"{stage}.def" for stage in (floorplan, placed)}
+        if placed_def:
+            self.placed_name = Path(placed_def).stem
+            self.paths[self.placed_name] = Path(placed_def)
         self.designs = {}
 
     def design(self, stage):
         if stage not in self.designs:
             try:
-                self.designs[stage] = Def(self.folder / f"{stage}.def")
+                self.designs[stage] = Def(self.paths.get(stage, self.folder / f"{stage}.def"))
             except ParseError as error:
                 self.designs[stage] = error
         found = self.designs[stage]
@@ -510,18 +514,26 @@ class Level:
             if straight != TILES * TILE_CHAINS:
                 problems.append(f"{straight} of {TILES * TILE_CHAINS} tile chains go straight to their ports")
 
-        # Spare flops are named as spares and have their clock tied low. Any
-        # other flop off the chains is a fault.
+        # Unused spare flops are named as spares and have their clock tied
+        # low. A spare flop that a metal-only change took has its clock on
+        # the tree and belongs on a chain as any other flop.
         spares = set()
+        used = set()
         for inst in flops:
+            if not inst.startswith("spare_"):
+                continue
             net = design.inst_pins.get(inst, {}).get("CLK")
             found = design.driver(net, self.lef) if net else None
-            if (inst.startswith("spare_") and found and found[0] != "PIN"
-                    and design.components[found[0]]["master"].startswith("TIELO")):
+            if found and found[0] != "PIN" and design.components[found[0]]["master"].startswith("TIELO"):
                 spares.add(inst)
+            else:
+                used.add(inst)
 
         # every other flop on a chain
-        loose = sorted(flops - chained - spares)
+        loose_used = sorted(used - chained)
+        if loose_used:
+            problems.append(f"{len(loose_used)} of {len(used)} used spare flops on no chain: {listing(loose_used, 3)}")
+        loose = sorted(flops - chained - spares - used)
         if loose:
             problems.append(f"{len(loose)} of {len(flops) - len(spares)} flops on no chain: {listing(loose, 3)}")
         if problems:
@@ -533,6 +545,8 @@ class Level:
             text += f", none ends on one of the {len(first_stages)} synchronizer first stages"
         if self.level == "top":
             text += f", and the {TILES * TILE_CHAINS} tile chains go straight to their ports"
+        if used:
+            text += f"; the {len(used)} used spare flops are on chains"
         text += f"; {len(spares)} spare flops with the clock tied low stand off the chains"
         self.report.result(True, name, text)
 
@@ -573,10 +587,13 @@ def main():
                         help="abstract of a macro (default: the tile flow's abstract, else FOLDER/views/drx_tile.lef)")
     parser.add_argument("--floorplan", default="2_floorplan", help="stage of the floorplan DEF")
     parser.add_argument("--placed", default="6_detail", help="stage of the placed DEF")
+    parser.add_argument("--placed-def", help="a DEF outside the folder to check as the placed design, such as "
+                        "the final DEF of a metal-only change; it stands in for --placed")
     options = parser.parse_args()
     print(f"checking {options.level} in {options.folder}", flush=True)
     try:
-        level = Level(options.level, options.folder, options.flow, options.lef, options.floorplan, options.placed)
+        level = Level(options.level, options.folder, options.flow, options.lef, options.floorplan, options.placed,
+                      options.placed_def)
     except ParseError as error:
         print(f"FAIL  setup: {error}")
         print("0 passed, 1 failed")

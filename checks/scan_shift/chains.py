@@ -20,25 +20,30 @@ def bit_of(name):
 
 
 def trace(netlist, port, blocks):
-    """Length, polarity and middle flop of the chain from one scan input port."""
+    """Length, polarity, middle flop and members in order of the chain from
+    one scan input port. A member is a flop, or a block's chain with its
+    length."""
     net = netlist.pins[port]["net"]
     length = inversions = 0
     middle = "-"
+    members = []
     while True:
         flops, wire, flop_inversions, end = trace_chain(netlist, None, net, BLOCK_MASTER)
         if flops and middle == "-":
             middle = flops[len(flops) // 2]
         length += len(flops)
         inversions += wire + flop_inversions
+        members += [("flop", flop, 1) for flop in flops]
         kind, target = end
         if kind == "port":
-            return target, length, inversions % 2, middle
+            return target, length, inversions % 2, middle, members
         inst, pin = target
         if blocks is None:
             raise ChainError(f"enters {inst} at {pin}, and no block netlist was given")
         inner = blocks[bit_of(pin)]
         length += inner["length"]
         inversions += inner["inverts"]
+        members.append(("block", f"{inst}/{pin}", inner["length"]))
         net = netlist.inst_pins[inst].get(f"scan_out[{bit_of(inner['output'])}]")
         if net is None:
             raise ChainError(f"leaves {inst} at no scan output")
@@ -50,14 +55,24 @@ def table(netlist, blocks=None):
         raise ChainError(f"{netlist.name} has no scan input")
     rows = []
     for port in inputs:
-        output, length, inverts, middle = trace(netlist, port, blocks)
-        rows.append({"input": port, "output": output, "length": length, "inverts": inverts, "middle": middle})
+        output, length, inverts, middle, members = trace(netlist, port, blocks)
+        rows.append({"input": port, "output": output, "length": length, "inverts": inverts, "middle": middle,
+                     "members": members})
     return rows
 
 
 def write_table(rows, path):
     lines = ["input\toutput\tlength\tinverts\tmiddle"]
     lines += [f"{row['input']}\t{row['output']}\t{row['length']}\t{row['inverts']}\t{row['middle']}" for row in rows]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_order(rows, path):
+    """Each chain's members in shift order from its input, one a line."""
+    lines = ["input\tposition\tkind\tname\tflops"]
+    for row in rows:
+        for position, (kind, name, flops) in enumerate(row["members"]):
+            lines.append(f"{row['input']}\t{position}\t{kind}\t{name}\t{flops}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -204,6 +219,7 @@ def main():
     parser.add_argument("--block", help="table of the chains of the hardened tile, for a top netlist")
     parser.add_argument("--table", required=True, help="chain table to write")
     parser.add_argument("--bench", help="testbench to write")
+    parser.add_argument("--order", help="table of each chain's flops in shift order to write")
     options = parser.parse_args()
     try:
         netlist = Netlist(options.netlist, options.module)
@@ -216,6 +232,9 @@ def main():
         print("0 passed, 1 failed")
         return 1
     write_table(rows, options.table)
+    if options.order:
+        write_order(rows, options.order)
+        print(f"order of the chains' flops in {options.order}")
     lengths = [row["length"] for row in rows]
     print(f"{netlist.name}: {len(rows)} chains of {min(lengths)} to {max(lengths)} flops, "
           f"{sum(row['inverts'] for row in rows)} inverting, table in {options.table}")

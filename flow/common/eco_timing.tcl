@@ -30,8 +30,62 @@ set hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find
 set lines [list [format "%s setup_ss_ps %.1f setup_tns_ss_ps %.1f hold_ff_ps %.1f hold_tns_ff_ps %.1f" \
   $mode $setup $setup_total $hold $hold_total]]
 
-# Time the registers that the ECO rewires, and the clock arrival at each
-# sink of the clock leaves that it loads.
+# the timing object of an odb instance pin or port, with brackets escaped
+proc eco_timing_pin {name} {
+  set name [string map {[ \\[ ] \\]} $name]
+  if {[string first / $name] < 0} {
+    return [get_ports -quiet $name]
+  }
+  return [get_pins -quiet $name]
+}
+
+# setup and hold slack of a pin or port, inf where nothing is timed through it
+proc eco_timing_slacks {object} {
+  if {[llength $object] == 0} {
+    return {}
+  }
+  list [get_property $object slack_max] [get_property $object slack_min]
+}
+
+# The worst ends of each side, each with its slack. The ECO's run also
+# times the ends that were worst on the base.
+set worst {}
+foreach {side scene kind} {max ss setup min ff hold} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[dict exists $ends $end]} {
+      continue
+    }
+    dict set ends $end [get_property $path slack]
+  }
+  set count 0
+  foreach {end slack} [lsort -stride 2 -index 1 -real $ends] {
+    if {[incr count] > 10} {
+      break
+    }
+    lappend lines [format "%s worst %s %s %.1f" $mode $kind $end $slack]
+  }
+}
+if {[info exists ::env(ECO_TIMING_WATCH)] && $::env(ECO_TIMING_WATCH) ne ""} {
+  set report [open $::env(ECO_TIMING_WATCH)]
+  foreach line [split [read $report] "\n"] {
+    if {[lindex $line 1] ne "worst"} {
+      continue
+    }
+    lassign $line - - kind end
+    set slacks [eco_timing_slacks [eco_timing_pin $end]]
+    if {[llength $slacks] == 0} {
+      error "the base's worst $kind end $end is not in $::env(ECO_TIMING_DB)"
+    }
+    set slack [lindex $slacks [expr {$kind eq "setup" ? 0 : 1}]]
+    lappend lines [format "%s watch %s %s %.1f" $mode $kind $end $slack]
+  }
+  close $report
+}
+
+# Time the registers and pins that the ECO rewires, and the clock arrival
+# at each sink of the clock leaves that it loads.
 set names {}
 if {[info exists ::env(ECO_TIMING_CELLS)] && [file exists $::env(ECO_TIMING_CELLS)]} {
   set list [open $::env(ECO_TIMING_CELLS)]
@@ -39,7 +93,7 @@ if {[info exists ::env(ECO_TIMING_CELLS)] && [file exists $::env(ECO_TIMING_CELL
   close $list
 }
 foreach name $names {
-  lassign $name kind object
+  lassign $name kind object pin_name
   if {$kind eq "register"} {
     set cell [get_cells -quiet [string map {[ \\[ ] \\]} $object]]
     if {[llength $cell] == 0} {
@@ -55,6 +109,11 @@ foreach name $names {
         lappend lines [format "%s register %s QN worst %s slack at %s %.1f ps" $mode $object \
           [expr {$side eq "max" ? "setup" : "hold"}] $scene [get_property [lindex $path 0] slack]]
       }
+    }
+  } elseif {$kind eq "pin"} {
+    set slacks [eco_timing_slacks [eco_timing_pin $object/$pin_name]]
+    if {[llength $slacks]} {
+      lappend lines [format "%s pin %s/%s setup_ss_ps %.1f hold_ff_ps %.1f" $mode $object $pin_name {*}$slacks]
     }
   } elseif {$kind eq "leaf"} {
     set net [[ord::get_db_block] findNet $object]
@@ -75,6 +134,41 @@ foreach name $names {
       [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
   }
 }
+
+# The worst slack through each net that the ECO changed or the router
+# moved, read at the net's driver, which every path through the net
+# passes. A net that the database lacks (a new one, on the base) is left
+# out.
+if {[info exists ::env(ECO_TIMING_NETS)] && $::env(ECO_TIMING_NETS) ne ""} {
+  set table [open $::env(ECO_TIMING_NETS)]
+  set rows [lrange [split [string trim [read $table]] "\n"] 1 end]
+  close $table
+  set block [ord::get_db_block]
+  foreach row $rows {
+    lassign [split $row "\t"] kind name
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [eco_timing_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [eco_timing_pin [$bterm getName]]
+      }
+    }
+    set slacks [eco_timing_slacks $driver]
+    if {[llength $slacks] == 0} {
+      set slacks {inf inf}
+    }
+    lappend lines [format "%s net %s %s setup_ss_ps %.1f hold_ff_ps %.1f" $mode $kind $name {*}$slacks]
+  }
+}
+
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout}
 report_checks -path_delay min -scenes ff -group_path_count 5
 

@@ -1,5 +1,8 @@
 # Metal-only ECO on spare cells
 
+source flow/common/scan.tcl
+source flow/common/spares.tcl
+
 # The patch calls the eco_* procedures below, which only note each step.
 # eco_apply then takes the spares, rewires them, sweeps the dead logic and
 # returns the nets whose pins changed. No cell is added, moved or removed.
@@ -17,7 +20,12 @@ proc eco_new_register {id name kind root} {
 }
 
 proc eco_connect_data {target source} {
-  lappend ::eco_data [list $target $source]
+  lappend ::eco_data [list $target $source D ""]
+}
+
+# a pin behind a changed register's data, which takes a new net
+proc eco_connect_pin {target pin source register} {
+  lappend ::eco_data [list $target $source $pin $register]
 }
 
 proc eco_move_revision {tie loads} {
@@ -94,7 +102,7 @@ set ::eco_sizes {
   BUFx4_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 }
 
-proc eco_take_spare {master place} {
+proc eco_take_spare {master place use} {
   set masters [expr {[dict exists $::eco_sizes $master] ? [dict get $::eco_sizes $master] : [list $master]}]
   set best ""
   set best_distance 0
@@ -115,6 +123,7 @@ proc eco_take_spare {master place} {
   }
   set name [[$best getMaster] getName]
   dict set ::eco_free $name [lsearch -all -inline -not -exact [dict get $::eco_free $name] $best]
+  dict set ::eco_uses [$best getName] [list $best $use]
   return $best
 }
 
@@ -135,6 +144,7 @@ proc eco_rewire {iterm net} {
     }
   }
   if {$old ne "NULL"} {
+    dict set ::eco_lost [$old getName] 1
     $iterm disconnect
   }
   if {$net ne "NULL"} {
@@ -239,15 +249,16 @@ proc eco_clock_leaf {kind root flop} {
   return $best
 }
 
-# the place that a gate or register of the patch should stand near
-proc eco_target {id} {
+# The place that a gate or register of the patch should stand near: the
+# middle of its loads, or with partial of the loads placed so far.
+proc eco_target {id {partial 0}} {
   set places {}
   foreach consumer [dict get $::eco_consumers $id] {
     if {[string match instance:* $consumer]} {
       lappend places [eco_centre [eco_instance [string range $consumer 9 end]]]
     } elseif {[dict exists $::eco_spare $consumer]} {
       lappend places [eco_centre [dict get $::eco_spare $consumer]]
-    } else {
+    } elseif {!$partial} {
       return ""
     }
   }
@@ -292,6 +303,201 @@ proc eco_nearest_tie {inst} {
   return $best
 }
 
+# The level's own scan chains, each as its input port, output port and
+# flops in order. A scan input that reaches a hardened block's pin feeds
+# the block's own chain and is left out.
+proc eco_chains {} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+      lappend inputs [$bterm getName]
+    } elseif {[string match scan_out* [$bterm getName]]} {
+      lappend outputs [$bterm getName]
+    }
+  }
+  set chains {}
+  foreach input [lsort -dictionary $inputs] {
+    set net [[$block findBTerm $input] getNet]
+    if {$net eq "NULL" || [eco_reaches_block $net]} {
+      continue
+    }
+    set members {}
+    while 1 {
+      set loads [scan_loads $net $outputs]
+      if {[llength $loads] != 1} {
+        error "scan chain from $input branches or stops after [llength $members] flops"
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        break
+      }
+      lappend members $object
+      set net [[$object findITerm QN] getNet]
+    }
+    lappend chains [list $input $object $members]
+  }
+  return $chains
+}
+
+# a net reaches a pin of a hardened block through buffers and inverters
+proc eco_reaches_block {net} {
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return 1
+      }
+      if {[repeater_kind [$inst getMaster]] ne ""} {
+        lappend todo [signal_net $inst 1]
+      }
+    }
+  }
+  return 0
+}
+
+# Put a new register's spare flop on a scan chain, between two neighbours
+# on one chain: it takes the scan input of the later one, and that one
+# takes its output. The link that adds the least wire wins, and a
+# neighbour on another clock leaf counts 10 um more, since its skew eats
+# into the shift path's hold. Every flop inverts, so the chain's polarity
+# flips, which the scan shift testbench reads from the netlist.
+proc eco_stitch_scan {id flop limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set place [eco_centre $flop]
+  set clock [[$flop findITerm CLK] getNet]
+  set best ""
+  foreach chain [eco_chains] {
+    lassign $chain input output members
+    if {[llength $members] + 1 > $limit} {
+      continue
+    }
+    for {set k 1} {$k < [llength $members]} {incr k} {
+      set before [lindex $members [expr {$k - 1}]]
+      set after [lindex $members $k]
+      set near [eco_centre $before]
+      set far [eco_centre $after]
+      set added [expr {[eco_distance $near $place] + [eco_distance $place $far] - [eco_distance $near $far]}]
+      set other [expr {([[$before findITerm CLK] getNet] ne $clock) + ([[$after findITerm CLK] getNet] ne $clock)}]
+      set score [expr {$added + 10 * $dbu * $other}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $input [llength $members] $before $after $added $other]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no scan chain has room under $limit flops for [$flop getName]"
+  }
+  lassign $best score input length before after added other
+  set scan_input [[$after findITerm SI] getNet]
+  set enable [[$after findITerm SE] getNet]
+  eco_rewire [$flop findITerm SI] $scan_input
+  eco_rewire [$flop findITerm SE] $enable
+  eco_rewire [$after findITerm SI] [[$flop findITerm QN] getNet]
+  lappend ::eco_scan_links [list $input [$before getName] [$after getName] [list [$flop getName] SI] [list [$after getName] SI]]
+  format "scan of %s: %s into chain %s between %s and %s, SI from %s, SE from %s, %d flops now, %.2f um more wire, %d neighbours on another clock leaf" \
+    $id [$flop getName] $input [$before getName] [$after getName] [$scan_input getName] [$enable getName] \
+    [expr {$length + 1}] [expr {double($added) / $dbu}] $other
+}
+
+# Trace the chains again and hold them to the scan rules: each within the
+# limit, and every flop on one but the spare flops left unused.
+proc eco_check_chains {limit} {
+  set used {}
+  dict for {id inst} $::eco_spare {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set used [$inst getName] 1
+    }
+  }
+  set chained {}
+  set lines {}
+  foreach chain [eco_chains] {
+    lassign $chain input output members
+    if {[llength $members] > $limit} {
+      error "scan chain from $input has [llength $members] flops, over the limit of $limit"
+    }
+    foreach flop $members {
+      dict set chained [$flop getName] 1
+    }
+    set spares [llength [lmap flop $members { expr {[dict exists $used [$flop getName]] ? 1 : [continue]} }]]
+    if {$spares} {
+      lappend lines "scan chain $input to $output: [llength $members] flops, $spares of them used spare flops"
+    }
+  }
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_* $name] && ![dict exists $used $name]} {
+      continue
+    }
+    if {![dict exists $chained $name]} {
+      lappend loose $name
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] flops on no scan chain, such as [lrange $loose 0 4]"
+  }
+  lappend lines "scan chains hold all [dict size $chained] flops, [dict size $used] of them used spare flops, none over $limit"
+  return $lines
+}
+
+# Report the clusters that gave cells, what each gave and what each has
+# left, and write the used spare cells as a table for the spare check.
+proc eco_spare_report {} {
+  set free {}
+  dict for {master insts} [eco_free_spares] {
+    foreach inst $insts {
+      dict set free [$inst getName] 1
+    }
+  }
+  set clusters {}
+  dict for {name entry} $::eco_uses {
+    regexp {^(spare_\d+)_} $name -> cluster
+    dict lappend clusters $cluster $name
+  }
+  set lines {}
+  set rows [list "instance\tmaster\tcluster\tuse"]
+  foreach cluster [lsort [dict keys $clusters]] {
+    set gave {}
+    foreach name [lsort [dict get $clusters $cluster]] {
+      lassign [dict get $::eco_uses $name] inst use
+      set kind [string range $name [string length ${cluster}_] end]
+      lappend gave "$kind ([[$inst getMaster] getName], $use)"
+      lappend rows "$name\t[[$inst getMaster] getName]\t$cluster\t$use"
+    }
+    set left {}
+    foreach {kind master} $::spare_cells {
+      if {[dict exists $free ${cluster}_$kind]} {
+        lappend left $kind
+      }
+    }
+    lappend lines "spare cluster $cluster gave [llength $gave]: [join $gave {, }]"
+    lappend lines "spare cluster $cluster has [llength $left] free: [expr {[llength $left] ? [join $left {, }] : {none}}]"
+  }
+  set totals {}
+  foreach {kind master} $::spare_cells {
+    dict set totals $kind 0
+  }
+  foreach name [dict keys $free] {
+    if {[regexp {^spare_\d+_(.*)$} $name -> kind] && [dict exists $totals $kind]} {
+      dict incr totals $kind
+    }
+  }
+  lappend lines "free spare cells left in the level: [join [lmap {kind count} $totals { string cat $kind " " $count }] {, }]"
+  write_report 12_metal_eco_spares.tsv $rows
+  return $lines
+}
+
 # Apply the noted steps. Returns a report as a list of lines.
 proc eco_apply {} {
   set block [ord::get_db_block]
@@ -299,6 +505,9 @@ proc eco_apply {} {
   set ::eco_all_touched {}
   set ::eco_held {}
   set ::eco_free [eco_free_spares]
+  set ::eco_uses {}
+  set ::eco_scan_links {}
+  set ::eco_lost {}
   set ::eco_tie_cells {}
   foreach inst [$block getInsts] {
     if {[string match spare_*_tie [$inst getName]]} {
@@ -326,7 +535,7 @@ proc eco_apply {} {
     }
   }
   foreach data $::eco_data {
-    lassign $data target source
+    lassign $data target source pin
     lassign $target kind name
     lappend sources [list $source [expr {$kind eq "instance" ? "instance:$name" : $name}]]
   }
@@ -361,22 +570,24 @@ proc eco_apply {} {
         break
       }
     }
-    # a loop of new registers: start from any placed load, else the core's middle
+    # A loop through new registers: start from a register with a placed
+    # load, at the middle of its placed loads, else from any item that has
+    # one, else from the core's middle.
     if {$chosen eq ""} {
+      set ranked {}
       foreach id $items {
         if {![dict exists $::eco_spare $id]} {
-          set chosen $id
-          break
+          lappend ranked [list [expr {[eco_target $id 1] eq ""}] [expr {![string match r* $id]}] $id]
         }
       }
-      set target $middle
-      foreach consumer [dict get $::eco_consumers $chosen] {
-        if {[dict exists $::eco_spare $consumer]} {
-          set target [eco_centre [dict get $::eco_spare $consumer]]
-        }
+      set chosen [lindex [lsort -index 0 -integer [lsort -index 1 -integer $ranked]] 0 2]
+      set target [eco_target $chosen 1]
+      if {$target eq ""} {
+        set target $middle
       }
     }
-    dict set ::eco_spare $chosen [eco_take_spare [dict get $masters $chosen] $target]
+    set use [expr {[string match g* $chosen] ? "gate $chosen" : "register $chosen"}]
+    dict set ::eco_spare $chosen [eco_take_spare [dict get $masters $chosen] $target $use]
   }
 
   # a new net on the output of each taken spare
@@ -423,10 +634,16 @@ proc eco_apply {} {
     set ::eco_leaves([$leaf getName]) $id
   }
 
-  # rewire the register data, and note the old data nets for the sweep
+  # put each new register on a scan chain
+  foreach register $::eco_registers {
+    lassign $register id
+    lappend report [eco_stitch_scan $id [dict get $::eco_spare $id] $::env(FLOW_CHAIN_LIMIT)]
+  }
+
+  # rewire the register data and the single pins, and note the old nets for the sweep
   set dead {}
   foreach data $::eco_data {
-    lassign $data target source
+    lassign $data target source pin register
     lassign $target kind name
     if {$kind eq "instance"} {
       set inst [eco_instance $name]
@@ -434,11 +651,12 @@ proc eco_apply {} {
       set inst [dict get $::eco_spare $name]
     }
     set net [eco_source_net $source $inst]
-    set old [eco_rewire [$inst findITerm D] $net]
+    set old [eco_rewire [$inst findITerm $pin] $net]
     if {$old ne "NULL" && $old ne $net} {
       lappend dead $old
     }
-    lappend report "data of [$inst getName] from [expr {$old eq "NULL" ? "none" : [$old getName]}] to [$net getName]"
+    set what [expr {$register eq "" ? "data of [$inst getName]" : "pin [$inst getName]/$pin of $register"}]
+    lappend report "$what from [expr {$old eq "NULL" ? "none" : [$old getName]}] to [$net getName]"
   }
 
   # Move each revision bit's loads to the other tie cell of its pair. The
@@ -540,13 +758,16 @@ proc eco_cells {} {
   return $cells
 }
 
-# Route the nets whose pins changed. Where the router stops on a pin
-# without an access point (DRT-1231), take the wires off the nets that it
-# names too and route again.
+# Route the nets whose pins changed. A net that lost a pin loses its wire,
+# which would otherwise end at the old pin. A net that only gained pins
+# keeps its wire, and the router adds the branches to the new pins, so
+# that a long net that feeds a spare gate keeps its route and its delay.
+# Where the router stops on a pin without an access point (DRT-1231),
+# take the wires off the nets that it names too and route again.
 proc eco_route {touched drc_report layers} {
   foreach net $touched {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && [dict exists $::eco_lost [$net getName]]} {
       odb::dbWire_destroy $wire
     }
   }
@@ -575,14 +796,26 @@ proc eco_route {touched drc_report layers} {
   error "detailed route did not finish in three rounds"
 }
 
-# the data pins that the ECO rewired, as instance and pin names
+# The register pins whose data the ECO changed, as instance and pin names:
+# the rewired data pins, the data of a register behind a rewired single
+# pin, and the scan inputs of the new chain links.
 proc eco_data_pins {} {
   set pins {}
   foreach data $::eco_data {
-    lassign $data target source
+    lassign $data target source pin register
     lassign $target kind name
-    set inst [expr {$kind eq "instance" ? [eco_instance $name] : [dict get $::eco_spare $name]}]
-    lappend pins [list [$inst getName] D]
+    if {$register ne ""} {
+      set entry [list [[eco_instance $register] getName] D]
+    } else {
+      set inst [expr {$kind eq "instance" ? [eco_instance $name] : [dict get $::eco_spare $name]}]
+      set entry [list [$inst getName] D]
+    }
+    if {$entry ni $pins} {
+      lappend pins $entry
+    }
+  }
+  foreach link $::eco_scan_links {
+    lappend pins {*}[lrange $link 3 end]
   }
   return $pins
 }
@@ -617,7 +850,7 @@ proc eco_pad_hold {margin drc_report layers {rounds 4}} {
     foreach entry $short {
       lassign $entry name pin slack
       set inst [eco_instance $name]
-      set buffer [eco_take_spare BUFx2_ASAP7_75t_L [eco_centre $inst]]
+      set buffer [eco_take_spare BUFx2_ASAP7_75t_L [eco_centre $inst] "hold pad of $name/$pin"]
       set master [[$buffer getMaster] getName]
       set net [odb::dbNet_create [ord::get_db_block] eco_hold_$count]
       incr count
@@ -686,6 +919,12 @@ proc eco_run {patch layers hold_margin} {
   set padding [eco_pad_hold $hold_margin $drc $layers]
   puts [join $padding "\n"]
 
+  # hold the chains to the scan rules, and note what the clusters gave
+  set chains [eco_check_chains $::env(FLOW_CHAIN_LIMIT)]
+  puts [join $chains "\n"]
+  set spares [eco_spare_report]
+  puts [join $spares "\n"]
+
   # check as the finish does
   check_placement -verbose
   set violations [count_route_violations [file tail $drc]]
@@ -739,14 +978,14 @@ proc eco_run {patch layers hold_margin} {
   eco_extract final $build/final.def $build/final.spef
 
   # the cells, nets and clock leaves of the ECO for the record and the timing
-  set lines [concat $report $padding]
+  set lines [concat $report $padding $chains $spares]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lappend lines "nets with changed pins: [llength $touched_names], wire length after the ECO"
   foreach name $touched_names {
     set wires [dict get $wiring_after $name]
     lappend lines [format "  %-40s %8.2f um" $name [expr {$wires eq "none" ? 0.0 : double([lindex $wires 0]) / $dbu}]]
   }
-  lappend lines "nets rerouted: [llength $rerouted], of them [llength $beyond] whose pins did not change"
+  lappend lines "nets rerouted: [llength $rerouted], of them [llength $beyond] whose pins did not change, moved by the detailed route to make way"
   foreach name $beyond {
     lappend lines "  $name"
   }
@@ -754,12 +993,23 @@ proc eco_run {patch layers hold_margin} {
   write_report 12_metal_eco.txt $lines
   set cells {}
   foreach entry [eco_data_pins] {
-    lappend cells [list register [lindex $entry 0]]
+    lassign $entry name pin
+    lappend cells [expr {$pin eq "D" ? [list register $name] : [list pin $name $pin]}]
   }
   foreach name [array names ::eco_leaves] {
     lappend cells [list leaf $name]
   }
   write_report 12_metal_eco_cells.txt $cells
+
+  # the nets whose pins changed and the others that the router moved, for the timing
+  set nets [list "kind\tnet"]
+  foreach name $touched_names {
+    lappend nets "changed\t$name"
+  }
+  foreach name $beyond {
+    lappend nets "moved\t$name"
+  }
+  write_report 12_metal_eco_nets.tsv $nets
 
   # the spare flop of each new register, for the equivalence check
   set flops {}

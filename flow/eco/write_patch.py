@@ -84,11 +84,15 @@ def main():
         master, pins = SPARE_GATES[cell["type"]]
         connections = " ".join(f"{pins[pin]} {{{source(cell['connections'][pin][0])}}}" for pin in pins)
         lines.append(f"eco_gate {identifier} {master} {{{connections}}}")
-    lines += ["", "# register data"]
+    lines += ["", "# register data, or the one pin behind it"]
     for item in changes["endpoints"]:
         bit = module["ports"][item["port"]]["bits"][0]
+        rewire = item.get("rewire")
         if item["new"]:
             lines.append(f"eco_connect_data {{register {registers[item['register']]}}} {{{source(bit)}}}")
+        elif rewire and rewire["instance"]:
+            lines.append(f"eco_connect_pin {{instance {braced(rewire['instance'])}}} {rewire['pin']} "
+                         f"{{{source(bit)}}} {braced(item['register'])}")
         else:
             for instance in item["instances"]:
                 lines.append(f"eco_connect_data {{instance {braced(instance)}}} {{{source(bit)}}}")
