@@ -166,8 +166,30 @@ clean-tile:
 
 include $(wildcard flow/top/top.mk)
 
+# Release 1.3 is release 1.2's base with one functional change of the top
+# made in metal alone. The block's checks, views and hand-off read the
+# changed top, and RELEASE_PATCH= takes them back to the base.
+RELEASE_PATCH ?= eco/status_loss.patch
+ECO_PATCH ?= $(RELEASE_PATCH)
+
 # metal-only ECO on the finished levels, and its trials
 include tools/eco.mk
+
+# the top that the block's checks, views and hand-off read
+ifneq ($(RELEASE_PATCH),)
+FINAL_TOP := $(ECO_TOP)
+FINAL_TOP_NAME := drx_top_eco
+FINAL_TOP_RTL := $(ECO_TOP_RTL)
+FINAL_TOP_DESIGN := $(ECO_TOP_DESIGN)
+FINAL_TOP_DONE := $(ECO_TOP)/reports/eco_check.txt
+else
+FINAL_TOP := $(TOP)
+FINAL_TOP_NAME := drx_top
+FINAL_TOP_RTL := $(TOP_RTL)
+FINAL_TOP_DESIGN := designs/drx_top.json
+FINAL_TOP_DONE := $(TOP)/11_eco.done
+endif
+FINAL_TOP_SIGNOFF := $(BUILD)/signoff/$(FINAL_TOP_NAME)
 
 # ---------------------------------------------------------------------------
 # spare cells of the final layouts, and the check's bad inputs
@@ -188,7 +210,8 @@ $(SPARES)/drx_top_spares.tsv: $(TOP)/11_eco.done checks/spares.py checks/layout_
 # Another top layout, such as a metal-only ECO's (build/eco/drx_top/final.def),
 # is checked on every call, and its maps in $(SPARES)/eco are kept when it
 # fails, so that the used cells can be read there.
-SPARES_TOP_DEF ?= $(TOP)/final.def
+SPARES_TOP_DEF ?= $(FINAL_TOP)/final.def
+SPARES_TOP_MAP := $(if $(filter $(TOP)/final.def,$(SPARES_TOP_DEF)),$(SPARES)/drx_top_spares.tsv,$(SPARES)/eco/drx_top_spares.tsv)
 
 .PRECIOUS: $(SPARES)/eco/drx_top_spares.tsv
 $(SPARES)/eco/drx_top_spares.tsv: $(SPARES_TOP_DEF) checks/spares.py checks/layout_db.py FORCE
@@ -196,7 +219,7 @@ $(SPARES)/eco/drx_top_spares.tsv: $(SPARES_TOP_DEF) checks/spares.py checks/layo
 	python3 checks/spares.py top $(SPARES_TOP_DEF) --lef $(TILE_LEF) --map $@ --revision $(dir $@)drx_top_revision.tsv
 
 check-spares-tile: $(SPARES)/drx_tile_spares.tsv
-check-spares-top: $(if $(filter $(TOP)/final.def,$(SPARES_TOP_DEF)),$(SPARES)/drx_top_spares.tsv,$(SPARES)/eco/drx_top_spares.tsv)
+check-spares-top: $(SPARES_TOP_MAP)
 
 # A register 160 um from the only cluster must fail.
 check-spares-bad: check-spares-used-bad

@@ -21,6 +21,7 @@ ci-checks:
 	python3 checks/test_power_breakdown.py
 	$(MAKE) check-spares-bad
 	$(MAKE) correlation-bad
+	$(MAKE) eco-layers-bad
 	$(MAKE) bench-revision
 	$(MAKE) reset-x
 
@@ -48,16 +49,20 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/drx_tile.toml -j $(CI_JOBS) --early $(BUILD)/drx_tile/6_detail.def --out $(CI_OUT)/ci_tile_early
 	$(SIGNOFF) run signoff/drx_top.toml -j $(CI_JOBS) --early $(BUILD)/drx_top/6_detail.def --out $(CI_OUT)/ci_top_early
 
-# floorplan and scan targets on the placed databases
+# Floorplan and scan targets on the placed databases. The flow builds the
+# base alone here, so the checks read the base top.
 ci-floorplan: ci-flow
 	python3 checks/floorplan.py tile $(BUILD)/drx_tile
 	python3 checks/floorplan.py top $(BUILD)/drx_top
-	$(MAKE) check-spares-tile check-spares-top
+	$(MAKE) check-spares-tile check-spares-top RELEASE_PATCH=
 
 # the flow's last netlist against the RTL
 ci-equiv: ci-flow
-	$(MAKE) equiv-tile equiv-top
+	$(MAKE) equiv-tile equiv-top RELEASE_PATCH=
 
-# the metal-only ECO stage refuses a change that rewiring cannot make
+# The metal-only ECO stage refuses a change that rewiring cannot make. The
+# release's change runs its patched bench on its patched RTL, and the loss
+# flag is tested with LOST saturated, which that bench cannot reach.
 ci-eco: ci-flow
 	$(MAKE) eco-bad-tile
+	$(MAKE) eco-bench-top bench-loss-flag-bad bench-loss-flag

@@ -465,44 +465,48 @@ cell that drives each bit.
 Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only change starts from this release's commit and its built
-levels. Write the change of the RTL as a patch against ``rtl/`` in
-``eco/``, with ``METAL_REVISION`` in ``rtl/top/drx_top_pkg.sv`` raised by
-one, and run the level's stage:
+A metal-only change starts from a signed-off release's commit and its built
+levels, and leaves that release's ``rtl/``, ``tb/`` and flow scripts as they
+are, so that make rebuilds the base. Write the change of the RTL and of the
+bench as one patch against ``rtl/`` and ``tb/`` in ``eco/``, with
+``METAL_REVISION`` in ``rtl/top/drx_top_pkg.sv`` raised by one, and run the
+level's stage:
 
 .. code-block:: sh
 
    make eco-tile ECO_PATCH=eco/NAME.patch
    make eco-top ECO_PATCH=eco/NAME.patch
 
-The stage copies ``rtl/`` into ``build/eco/LEVEL/``, applies the patch and
-synthesizes the copy with the flow's script. It proves which registers
-change their next state, and which revision bits change their tie cell,
-and maps each changed register's cone onto the spare cells nearest its
-loads. It then rewires those cells and the revision bits in the base's
-final layout, ties off the logic that only the old cone used, and reroutes
-the nets whose pins changed. No cell is added, moved or removed. The
-stage proves the new layout's netlist equal to the new netlist, register by
-register, times both modes before and after on the final extraction, and
-streams the GDS. It stops on a change that is not a register's data (a
-clock gate's enable, an output port or a macro pin), which needs new base
-layers.
+The stage copies ``rtl/`` and ``tb/`` into ``build/eco/LEVEL/``, applies the
+patch and synthesizes the copy with the flow's script. It proves which
+registers change their next state, and which revision bits change their tie
+cell, and maps each changed register's cone onto the spare cells nearest its
+loads. It then rewires those cells and the revision bits in the base's final
+layout, stitches each new register into a scan chain beside it, ties off the
+logic that only the old cone used, and reroutes the nets whose pins changed.
+No cell is added, moved or removed. The stage proves the new layout's
+netlist equal to the new netlist, register by register, times both modes
+before and after on the final extraction, and streams the GDS. It stops on a
+change that is not a register's data (a clock gate's enable, an output port
+or a macro pin), which needs new base layers.
 
-Judge the result with the level's ECO configuration, which holds the base
-layers, pins and outline frozen against the base's final DEF
-(``signoff/drx_tile_eco.toml``, ``signoff/drx_top_eco.toml``). The trial
-targets run the stage on the committed trial patches and then these
-sign-off checks: ``frozen``, ``equiv``, ``routing``, ``drc``, ``lvs`` and
-``slack``.
+The top's change is signed off with ``signoff/drx_top_eco.toml``. It holds
+the base layers, pins and outline frozen against the base's final DEF, names
+the design that ``make eco-design-top`` writes for the patched copy (its RTL
+and bench), runs the revision bench at the new value and keeps the block's
+power goal. ``make eco-bench-top`` runs the patched bench alone, as
+continuous integration does. ``make signoff`` builds the base, checks it
+against the digests of the release that it must equal
+(``eco/release-1.2-base.sha256``, ``make check-base``), makes the change
+named by ``RELEASE_PATCH`` and signs it off with every check of the
+project's own on the changed top. The trial targets run the stage on the
+committed trial patches and a part of the sign-off checks (``frozen``,
+``equiv``, ``routing``, ``drc``, ``lvs`` and ``slack``):
 
 .. code-block:: sh
 
    make eco-trial-tile
    make eco-trial-top
-
-A whole sign-off of a change also needs the design's RTL pointed at the
-patched copy, so that the bench and the RTL checks judge the new RTL, and
-the revision bench run with the new value (``+revision=2``).
 
 Estimates
 ---------

@@ -10,12 +10,13 @@ HANDOFF_THREADS ?= 4
 
 # The block's views are written like the tile's, each corner in a session of
 # its own from the constraints without driving cells. The tiles enter them
-# through the views that the top was laid out with.
-BLOCK_VIEWS := $(TOP)/views
+# through the views that the top was laid out with. They are views of the
+# final top, which carries the release's metal-only change.
+BLOCK_VIEWS := $(FINAL_TOP)/views
 BLOCK_VIEW_SDC := $(BLOCK_VIEWS)/drx_top_views.sdc
 BLOCK_LEF := $(BLOCK_VIEWS)/drx_top.lef
 BLOCK_LIBS := $(BLOCK_VIEWS)/drx_top_ss.lib $(BLOCK_VIEWS)/drx_top_tt.lib $(BLOCK_VIEWS)/drx_top_ff.lib
-BLOCK_VIEW_INPUTS := $(TOP)/11_eco.done $(BLOCK_VIEW_SDC) flow/top/views.tcl flow/common/stage.tcl $(SRAM_LIB)
+BLOCK_VIEW_INPUTS := $(FINAL_TOP_DONE) $(BLOCK_VIEW_SDC) flow/top/views.tcl flow/common/stage.tcl $(SRAM_LIB)
 $(BLOCK_LEF) $(BLOCK_LIBS): THREADS = $(HANDOFF_THREADS)
 
 $(BLOCK_VIEW_SDC): $(TOP_SDC)
@@ -26,7 +27,7 @@ $(BLOCK_VIEW_SDC): $(TOP_SDC)
 define block_view
 	@mkdir -p $(BLOCK_VIEWS)/logs
 	@echo "block view at $(1), log in $(BLOCK_VIEWS)/logs/drx_top_view_$(1).log"
-	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP) FLOW_SDC=$(BLOCK_VIEW_SDC) FLOW_VT='$(TOP_VT)' THREADS=$(THREADS) \
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FINAL_TOP) FLOW_SDC=$(BLOCK_VIEW_SDC) FLOW_VT='$(TOP_VT)' THREADS=$(THREADS) \
 	VIEW_CORNER=$(1) VIEW_MACRO_LIBS='$(4) $(SRAM_LIB)' VIEW_LIB=$(2) VIEW_LEF=$(3) \
 	$(PNR_RUN) flow/top/views.tcl > $(BLOCK_VIEWS)/logs/drx_top_view_$(1).log 2>&1 \
 	|| { tail -20 $(BLOCK_VIEWS)/logs/drx_top_view_$(1).log; exit 1; }
@@ -56,21 +57,21 @@ $(HANDOFF)/$(1)/$(2): $(4)
 HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/$(2)
 endef
 
-# $(call handoff_level,LEVEL,BUILD FOLDER,VIEWS FOLDER)
+# $(call handoff_level,LEVEL,BUILD FOLDER,VIEWS FOLDER,FINISHED STAMP)
 define handoff_level
 $(call handoff_file,$(1),$(1).gds,$(2)/final.gds,$(2)/final.gds)
 $(call handoff_file,$(1),$(1).lef,$(3)/$(1).lef,$(3)/$(1).lef)
 $(foreach corner,ss tt ff,$(call handoff_file,$(1),$(1)_$(corner).lib,$(3)/$(1)_$(corner).lib,$(3)/$(1)_$(corner).lib)
 )
-$(call handoff_file,$(1),$(1).v,$(2)/final.v,$(2)/11_eco.done)
-$(foreach corner,ss ff,$(call handoff_file,$(1),$(1)_$(corner).spef,$(2)/final.spef,$(2)/11_eco.done)
+$(call handoff_file,$(1),$(1).v,$(2)/final.v,$(4))
+$(foreach corner,ss ff,$(call handoff_file,$(1),$(1)_$(corner).spef,$(2)/final.spef,$(4))
 )
 $(foreach mode,func shift,$(call handoff_file,$(1),$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc)
 )
 endef
 
-$(eval $(call handoff_level,drx_tile,$(TILE),$(TILE_VIEWS)))
-$(eval $(call handoff_level,drx_top,$(TOP),$(BLOCK_VIEWS)))
+$(eval $(call handoff_level,drx_tile,$(TILE),$(TILE_VIEWS),$(TILE)/11_eco.done))
+$(eval $(call handoff_level,drx_top,$(FINAL_TOP),$(BLOCK_VIEWS),$(FINAL_TOP_DONE)))
 
 # The block's folder also takes the reports that cover both levels: the
 # clone groups of the broadcast registers and the check of the timing views.
@@ -85,13 +86,13 @@ $(eval $(call handoff_file,drx_top,views_check.tsv,$(VIEWS_CHECK)/views_check.ts
 # Each level's spare map, and the block's metal revision cells, from the
 # check of the spares on the final layouts.
 $(eval $(call handoff_file,drx_tile,spares.tsv,$(SPARES)/drx_tile_spares.tsv,$(SPARES)/drx_tile_spares.tsv))
-$(eval $(call handoff_file,drx_top,spares.tsv,$(SPARES)/drx_top_spares.tsv,$(SPARES)/drx_top_spares.tsv))
-$(eval $(call handoff_file,drx_top,revision.tsv,$(SPARES)/drx_top_revision.tsv,$(SPARES)/drx_top_spares.tsv))
+$(eval $(call handoff_file,drx_top,spares.tsv,$(SPARES_TOP_MAP),$(SPARES_TOP_MAP)))
+$(eval $(call handoff_file,drx_top,revision.tsv,$(dir $(SPARES_TOP_MAP))drx_top_revision.tsv,$(SPARES_TOP_MAP)))
 
 # Each level's power on the sustained workload, as the power check of its
 # last whole sign-off run found it. A report without the figure fails.
 HANDOFF_SIGNOFF_drx_tile ?= $(BUILD)/signoff/drx_tile
-HANDOFF_SIGNOFF_drx_top ?= $(BUILD)/signoff/drx_top
+HANDOFF_SIGNOFF_drx_top ?= $(FINAL_TOP_SIGNOFF)
 
 define POWER_FIGURE
 import json, os, sys, time
@@ -151,13 +152,75 @@ $(POWER_BREAKDOWN)/drx_tile_power.tsv: FORCE
 $(POWER_BREAKDOWN)/drx_top_power.tsv: FORCE
 	@mkdir -p $(dir $@)
 	python3 checks/power_breakdown.py top $(HANDOFF_SIGNOFF_drx_top)/power/instances.tsv \
-	  --config signoff/drx_top.toml --stated drx_tile=$(HANDOFF_SIGNOFF_drx_tile)/report.json \
+	  --config signoff/$(FINAL_TOP_NAME).toml --stated drx_tile=$(HANDOFF_SIGNOFF_drx_tile)/report.json \
 	  --report $(HANDOFF_SIGNOFF_drx_top)/report.json --out $@
 
 power-breakdown: $(POWER_BREAKDOWN)/drx_tile_power.tsv $(POWER_BREAKDOWN)/drx_top_power.tsv
 
 $(eval $(call handoff_file,drx_tile,drx_tile_power.tsv,$(POWER_BREAKDOWN)/drx_tile_power.tsv,$(POWER_BREAKDOWN)/drx_tile_power.tsv))
 $(eval $(call handoff_file,drx_top,drx_top_power.tsv,$(POWER_BREAKDOWN)/drx_top_power.tsv,$(POWER_BREAKDOWN)/drx_top_power.tsv))
+
+# ---------------------------------------------------------------------------
+# the base of a metal-only change
+
+# Release 1.2's final layouts, netlists and abstracts, whose digests the base
+# of a metal-only change must give again. The GDS files are left out, since
+# their writer stamps them with the time. The base's block abstract is not
+# written in a release run of the change, and the changed top's abstract is
+# held to it instead.
+BASE_RELEASE := 1.2
+BASE_DIGESTS := eco/release-$(BASE_RELEASE)-base.sha256
+BASE_FILES := drx_tile/final.def drx_tile/final.v drx_tile/views/drx_tile.lef drx_top/final.def drx_top/final.v \
+  drx_top/views/drx_top.lef
+.PHONY: check-base base-digests
+
+check-base:
+	@echo "the base against release $(BASE_RELEASE)'s digests in $(BASE_DIGESTS)"
+	@grep -v '^#' $(BASE_DIGESTS) | grep -v ' drx_top/views/' > $(BUILD)/base.sha256
+	@test -s $(BUILD)/base.sha256 || { echo "FAIL  no digests in $(BASE_DIGESTS)"; exit 1; }
+	@cd $(BUILD) && sha256sum -c base.sha256 && echo "PASS  the base equals release $(BASE_RELEASE)'s build" \
+	  || { echo "FAIL  the base differs from release $(BASE_RELEASE)'s build"; exit 1; }
+
+# Write the digests of the build as it stands, for the release that it holds.
+base-digests:
+	@{ echo "# Release $(BASE_RELEASE)'s base, written by make base-digests on its build."; \
+	  echo "# Paths are relative to the build folder."; \
+	  cd $(BUILD) && sha256sum $(BASE_FILES); } > $(BASE_DIGESTS).new
+	@mv $(BASE_DIGESTS).new $(BASE_DIGESTS)
+	@cat $(BASE_DIGESTS)
+
+# The changed top's abstract must equal release 1.2's, since the change
+# keeps the pins and the outline.
+ifneq ($(RELEASE_PATCH),)
+$(HANDOFF)/drx_top/lef_check.txt: $(BLOCK_LEF) $(BASE_DIGESTS)
+	@mkdir -p $(dir $@)
+	@expected=$$(grep ' drx_top/views/drx_top.lef$$' $(BASE_DIGESTS) | cut -d' ' -f1); \
+	found=$$(sha256sum < $(BLOCK_LEF) | cut -d' ' -f1); \
+	if [ -z "$$expected" ]; then echo "FAIL  no digest of the block's abstract in $(BASE_DIGESTS)"; exit 1; fi; \
+	if [ "$$expected" != "$$found" ]; then \
+	  echo "FAIL  the changed top's abstract $$found differs from release $(BASE_RELEASE)'s $$expected"; exit 1; fi; \
+	echo "drx_top.lef equals release $(BASE_RELEASE)'s abstract, sha256 $$found" | tee $@
+HANDOFF_FILES_drx_top += $(HANDOFF)/drx_top/lef_check.txt
+
+# what the metal-only change took and changed, and the scan chains' order
+$(eval $(call handoff_file,drx_top,chains.tsv,$(SCAN_SHIFT_TOP)/order.tsv,$(SCAN_SHIFT_TOP)/chains.tsv))
+$(eval $(call handoff_file,drx_top,eco.txt,$(ECO_TOP)/reports/12_metal_eco.txt,$(FINAL_TOP_DONE)))
+$(eval $(call handoff_file,drx_top,eco_timing.txt,$(ECO_TOP)/reports/eco_timing.txt,$(ECO_TOP)/reports/eco_timing.txt))
+
+$(HANDOFF)/drx_top/layers.txt: $(FINAL_TOP_DONE) flow/eco/layers.py
+	@mkdir -p $(dir $@)
+	python3 flow/eco/layers.py $(TOP)/final.def $(ECO_TOP)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $@
+HANDOFF_FILES_drx_top += $(HANDOFF)/drx_top/layers.txt
+endif
+
+# A layout without nets must stop the list of changed layers.
+.PHONY: eco-layers-bad
+eco-layers-bad:
+	@if python3 flow/eco/layers.py tests/cases/spares/far.def /dev/null > $(BUILD)/eco_layers_bad.log 2>&1; then \
+	  echo "FAIL  the list of changed layers passed a layout without nets"; exit 1; fi
+	@grep -q "^FAIL  layers of the change: /dev/null has no NETS section" $(BUILD)/eco_layers_bad.log || \
+	  { echo "FAIL  the list of changed layers failed without naming the missing nets"; cat $(BUILD)/eco_layers_bad.log; exit 1; }
+	@echo "PASS  the list of changed layers fails on a layout without nets"
 
 # $(call handoff_sums,LEVEL)
 define handoff_sums
@@ -253,33 +316,52 @@ endef
 # before the hand-off. The hand-off comes after every check, since it takes
 # their reports. It does not need them to pass: a design that is not signed
 # off still hands off its best layout, with the reports that say so.
+# With a metal-only change, the base is built and compared with the
+# release that it must equal, and the change is made and signed off on it.
+# The base top is not signed off again, since its release signed it off.
+ifneq ($(RELEASE_PATCH),)
+$(eval $(call signoff_item,drx_tile,,$$(MAKE) finish-tile gds-tile views-tile))
+$(eval $(call signoff_item,drx_top,drx_tile,$$(MAKE) finish-top gds-top))
+$(eval $(call signoff_item,base,drx_top,$$(MAKE) check-base))
+$(eval $(call signoff_item,eco-drx_top,drx_top,$$(MAKE) eco-top eco-design-top views-block))
+$(eval $(call signoff_item,signoff-drx_tile,drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_tile))
+$(eval $(call signoff_item,signoff-drx_top_eco,eco-drx_top,$$(SIGNOFF) run signoff/drx_top_eco.toml -D build=$$(BUILD) -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_top_eco))
+else
 $(eval $(call signoff_item,drx_tile,,$$(MAKE) finish-tile gds-tile views-tile))
 $(eval $(call signoff_item,drx_top,drx_tile,$$(MAKE) finish-top gds-top views-block))
 $(eval $(call signoff_item,signoff-drx_tile,drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_tile))
 $(eval $(call signoff_item,signoff-drx_top,drx_top,$$(SIGNOFF) run signoff/drx_top.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_top))
-$(eval $(call signoff_item,check-floorplan,drx_top,$$(MAKE) check-floorplan))
-$(eval $(call signoff_item,check-spares,drx_top,$$(MAKE) check-spares))
+endif
+FINAL_TOP_ITEM := $(if $(RELEASE_PATCH),eco-drx_top,drx_top)
+$(eval $(call signoff_item,check-floorplan,$(FINAL_TOP_ITEM),$$(MAKE) check-floorplan))
+$(eval $(call signoff_item,check-spares,$(FINAL_TOP_ITEM),$$(MAKE) check-spares))
 $(eval $(call signoff_item,reset-x,,$$(MAKE) reset-x))
 $(eval $(call signoff_item,bench-revision,,$$(MAKE) bench-revision))
+$(eval $(call signoff_item,loss-flag,,$$(MAKE) bench-loss-flag-bad bench-loss-flag))
 $(eval $(call signoff_item,formal-mutants,,$$(MAKE) formal-mutants))
-$(eval $(call signoff_item,scan-shift,drx_top,$$(MAKE) scan-shift))
-$(eval $(call signoff_item,integration-sources,drx_top,$$(MAKE) integration-sources))
+$(eval $(call signoff_item,scan-shift,$(FINAL_TOP_ITEM),$$(MAKE) scan-shift))
+$(eval $(call signoff_item,integration-sources,$(FINAL_TOP_ITEM),$$(MAKE) integration-sources))
 $(eval $(call signoff_item,flat-timing,integration-sources,$$(MAKE) -o integration-sources flat-timing))
 $(eval $(call signoff_item,loads,integration-sources,$$(MAKE) -o integration-sources loads))
 $(eval $(call signoff_item,port-skew,integration-sources,$$(MAKE) -o integration-sources port-skew))
 $(eval $(call signoff_item,slvt,integration-sources,$$(MAKE) -o integration-sources slvt))
 $(eval $(call signoff_item,integration-bad,integration-sources,$$(MAKE) -o integration-sources integration-bad))
-$(eval $(call signoff_item,views-check,drx_top,$$(MAKE) views-check))
-$(eval $(call signoff_item,views-check-bad,drx_top,$$(MAKE) views-check-bad))
+$(eval $(call signoff_item,views-check,$(FINAL_TOP_ITEM),$$(MAKE) views-check))
+$(eval $(call signoff_item,views-check-bad,$(FINAL_TOP_ITEM),$$(MAKE) views-check-bad))
 $(eval $(call signoff_item,equiv-tile,drx_tile,$$(MAKE) equiv-tile))
-$(eval $(call signoff_item,equiv-top,drx_top,$$(MAKE) equiv-top))
-$(eval $(call signoff_item,handoff,drx_top,$$(MAKE) handoff))
+$(eval $(call signoff_item,equiv-top,$(FINAL_TOP_ITEM),$$(MAKE) equiv-top))
+$(eval $(call signoff_item,correlation,signoff-drx_tile signoff-$(FINAL_TOP_NAME),$$(MAKE) correlation))
+$(eval $(call signoff_item,handoff,$(FINAL_TOP_ITEM),$$(MAKE) handoff))
 
 # The release runs apply the release bars, on which no item may be open,
 # and follow a level's whole run only where that passed.
 ifeq ($(SIGNOFF_RELEASE),1)
 $(eval $(call signoff_item,release-drx_tile,signoff-drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml --release -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_tile.release))
+ifneq ($(RELEASE_PATCH),)
+$(eval $(call signoff_item,release-drx_top_eco,signoff-drx_top_eco,$$(SIGNOFF) run signoff/drx_top_eco.toml -D build=$$(BUILD) --release -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_top_eco.release))
+else
 $(eval $(call signoff_item,release-drx_top,signoff-drx_top,$$(SIGNOFF) run signoff/drx_top.toml --release -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_top.release))
+endif
 endif
 
 # Start from no build of either level, unless SIGNOFF_CLEAN=0 lets the
@@ -291,9 +373,9 @@ define newline
 endef
 
 signoff:
-	@echo "sign-off of drx_tile and drx_top, results in $(SIGNOFF_RESULTS)"
+	@echo "sign-off of drx_tile and $(FINAL_TOP_NAME), results in $(SIGNOFF_RESULTS)"
 	rm -rf $(SIGNOFF_RESULTS)
-	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(TILE) $(TOP) $(HANDOFF) $(CHECKS) $(SPARES) $(INTEGRATION) $(VIEWS_CHECK) $(EQUIV))
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(TILE) $(TOP) $(BUILD)/eco $(HANDOFF) $(CHECKS) $(SPARES) $(INTEGRATION) $(VIEWS_CHECK) $(EQUIV) $(CORRELATION))
 	@mkdir -p $(SIGNOFF_RESULTS)
 	@{ git rev-parse --short HEAD 2>/dev/null || echo unknown; } > $(SIGNOFF_RESULTS)/commit
 	@if [ -n "$$(git --no-optional-locks status --porcelain --untracked-files=no 2>/dev/null)" ]; then echo "with local changes" >> $(SIGNOFF_RESULTS)/commit; fi

@@ -1,6 +1,6 @@
 # drx_top metal-only ECO sign-off configuration
 include = "signoff/drx_top.limits.toml"
-design = "designs/drx_top.json"
+design = "$build/eco/drx_top/drx_top.json"
 name = "drx_top_eco"
 patience = 3
 
@@ -72,3 +72,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+
+# The block's power goal of release 1.2 stands for a metal-only change,
+# with each tile at its own run's figure.
+[[goal]]
+figure = "power_mw"
+max = 330
+
+# The identification register with the change's metal revision, which the
+# bench of the specification reads as a whole word only.
+[[extra_bench]]
+top = "drx_revision_tb"
+files = ["tests/bench/drx_revision_tb.sv"]
+plusargs = ["+revision=2"]
