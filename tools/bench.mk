@@ -135,11 +135,13 @@ formal-tile-shift-bad: $(FORMAL)/drx_tile_mutant.sv
 
 # the top gives every tile spaced ticks, each instant with its tick and a
 # gate apply before the first tick out of reset
-$(FORMAL)/top.f: designs/drx_top.json
+# The proofs read the final top's RTL, which is the patched copy for a
+# metal-only change.
+$(FORMAL)/top.f: $(FINAL_TOP_DESIGN)
 	@mkdir -p $(FORMAL)
-	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/drx_top.json"))["files"]))'; \
+	@{ python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))'; \
 	  echo tb/models/fakeram_256x64.v; echo tests/models/tie_cells.v; echo tb/models/ICGx2_ASAP7_75t_L.v; } \
-	  | sed 's|^|$(CURDIR)/|' > $@
+	  | python3 -c 'import os, sys; print("\n".join(os.path.abspath(line.strip()) for line in sys.stdin))' > $@
 
 formal-top-events: $(FORMAL)/top.f
 	@$(call formal_task,top_tile_events,prove,PASS)
@@ -181,3 +183,63 @@ formal-tile-sum-slots:
 
 formal-tile-sum-slots-bad:
 	@$(call formal_task,tile_sum_slots,no_restart,FAIL)
+
+# ---------------------------------------------------------------------------
+# loss flag of release 1.3 with LOST saturated, on the ECO's patched copy
+
+.PHONY: bench-loss-flag bench-loss-flag-bad bench-loss-flag-copy
+
+LOSS_FLAG_PATCH := $(RELEASE_PATCH)
+LOSS_FLAG_BENCH := $(BENCH)/loss_flag
+LOSS_FLAG_THREADS := 2
+LOSS_FLAG_TESTS := tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v tests/models/tie_cells.v \
+  tests/unit/top/drx_tile_model.sv tests/unit/top/tb_loss_flag.sv
+
+# The patched design with the behavioural tile in place of drx_tile, so that
+# instants are lost in the real sample buffers and admission.
+bench-loss-flag-copy:
+	@$(MAKE) --no-print-directory eco-design-top ECO_PATCH=$(LOSS_FLAG_PATCH)
+	@mkdir -p $(LOSS_FLAG_BENCH)
+	@python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
+	  print("\n".join(f for f in files if "/rtl/tile/" not in f or f.endswith("/drx_tile_pkg.sv")))' \
+	  $(ECO_TOP_DESIGN) > $(LOSS_FLAG_BENCH)/files.f
+	@printf '%s\n' $(LOSS_FLAG_TESTS) >> $(LOSS_FLAG_BENCH)/files.f
+
+# loss_flag_run FOLDER: build the bench from FOLDER/files.f and run it from a
+# random start state, leaving FOLDER/run.log and the bench's status in $status
+loss_flag_run = echo "loss flag bench: building in Verilator, log in $(1)/build.log" && \
+  $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -j $(LOSS_FLAG_THREADS) --build-jobs $(LOSS_FLAG_THREADS) --x-initial unique --x-assign unique \
+    -Itests/unit/top --top-module tb_loss_flag -Mdir $(1)/obj -o tb_loss_flag -f $(1)/files.f \
+    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo "FAIL  loss flag bench: build"; exit 1; }; \
+  echo "loss flag bench: running, log in $(1)/run.log"; \
+  timeout 120 $(1)/obj/tb_loss_flag +verilator+seed+1 +verilator+rand+reset+2 > $(1)/run.log 2>&1; status=$$?; \
+  grep -E '^(check:|FAIL|[0-9]+ checks)' $(1)/run.log
+
+bench-loss-flag: bench-loss-flag-copy
+	@$(call loss_flag_run,$(LOSS_FLAG_BENCH)); \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(LOSS_FLAG_BENCH)/run.log | tail -n 1)" != "loss flag: PASS" ]; then \
+	  echo "FAIL  loss flag bench on $(LOSS_FLAG_PATCH)"; exit 1; fi
+	@echo "PASS  loss flag bench on $(LOSS_FLAG_PATCH)"
+
+# A flag that only a loss counted by LOST sets must fail the saturated case
+# alone.
+LOSS_FLAG_BAD := $(LOSS_FLAG_BENCH)/bad
+
+bench-loss-flag-bad: bench-loss-flag-copy
+	@mkdir -p $(LOSS_FLAG_BAD)
+	@sed "s/^    else if (instant_lost)$$/    else if (instant_lost \&\& lost_count != 32'hFFFF_FFFF)/" \
+	  $(ECO_TOP)/rtl/top/drx_regs.sv > $(LOSS_FLAG_BAD)/drx_regs.sv
+	@if [ "$$(diff $(ECO_TOP)/rtl/top/drx_regs.sv $(LOSS_FLAG_BAD)/drx_regs.sv | grep -c '^>')" != 1 ]; then \
+	  echo "FAIL  no flag set by instant_lost found to change in drx_regs"; exit 1; fi
+	@sed 's|^$(ECO_TOP)/rtl/top/drx_regs.sv$$|$(LOSS_FLAG_BAD)/drx_regs.sv|' $(LOSS_FLAG_BENCH)/files.f \
+	  > $(LOSS_FLAG_BAD)/files.f
+	@grep -qx '$(LOSS_FLAG_BAD)/drx_regs.sv' $(LOSS_FLAG_BAD)/files.f || \
+	  { echo "FAIL  drx_regs not in the patched design's file list"; exit 1; }
+	@$(call loss_flag_run,$(LOSS_FLAG_BAD)); \
+	if [ $$status -eq 0 ]; then echo "FAIL  loss flag bench passed with a flag that only a count sets"; exit 1; fi; \
+	if ! grep -q '^FAIL .*STATUS bit 3 after a loss with LOST saturated reads 0' $(LOSS_FLAG_BAD)/run.log; then \
+	  echo "FAIL  loss flag bench failed without naming the saturated case"; exit 1; fi; \
+	if [ "$$(grep -c '^FAIL ' $(LOSS_FLAG_BAD)/run.log)" != 1 ]; then \
+	  echo "FAIL  loss flag bench failed on more than the saturated case"; exit 1; fi
+	@echo "PASS  loss flag bench fails on a flag that only a count sets"

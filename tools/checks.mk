@@ -20,25 +20,31 @@ check-floorplan-cases:
 check-floorplan-tile: $(BUILD)/drx_tile/6_detail.odb
 	python3 checks/floorplan.py tile $(BUILD)/drx_tile
 
-check-floorplan-top: $(BUILD)/drx_top/6_detail.odb
-	python3 checks/floorplan.py top $(BUILD)/drx_top $(if $(TILE_LEF),--lef $(TILE_LEF))
+# A metal-only change keeps the base's placement, and its final layout
+# stands in for the placed design, so that its chains are checked.
+check-floorplan-top: $(BUILD)/drx_top/6_detail.odb $(if $(RELEASE_PATCH),$(FINAL_TOP_DONE))
+	python3 checks/floorplan.py top $(BUILD)/drx_top $(if $(TILE_LEF),--lef $(TILE_LEF)) \
+	  $(if $(RELEASE_PATCH),--placed-def $(ECO_TOP)/final.def)
 
 # ---------------------------------------------------------------------------
 # four-state reset of the RTL in the simulator
 
 POPPY ?= poppy
 RESET_X := $(CHECKS)/reset_x
-RESET_X_RTL = $(sort $(wildcard rtl/common/*.sv)) rtl/tile/drx_tile_pkg.sv \
+RESET_X_MODELS = tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x64.v tests/models/tie_cells.v
+RESET_X_BASE_RTL = $(sort $(wildcard rtl/common/*.sv)) rtl/tile/drx_tile_pkg.sv \
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv))) rtl/top/drx_top_pkg.sv \
-  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
-  tests/models/tie_cells.v
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+
+# the final top's RTL, which is the patched copy for a metal-only change
+RESET_X_RTL = $(if $(RELEASE_PATCH),$(patsubst rtl/%,$(ECO_TOP)/rtl/%,$(RESET_X_BASE_RTL)),$(RESET_X_BASE_RTL))
 RESET_X_SIM = timeout 600 $(POPPY) sim --timescale 1ps/1ps --threads $(CHECK_THREADS) \
   --build-threads $(CHECK_THREADS) --top reset_x_tb --seed 1
 
-reset-x: reset-x-bad
+reset-x: reset-x-bad $(FINAL_TOP_RTL)
 	@mkdir -p $(RESET_X)
-	@printf '%s\n' $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv > $(RESET_X)/files.f
-	@echo "four-state reset of drx_top, log in $(RESET_X)/run.log"
+	@printf '%s\n' $(RESET_X_RTL) $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv > $(RESET_X)/files.f
+	@echo "four-state reset of drx_top from $(dir $(firstword $(RESET_X_RTL))), log in $(RESET_X)/run.log"
 	@$(RESET_X_SIM) -f $(RESET_X)/files.f > $(RESET_X)/run.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|reset_x|ERROR|[0-9]+ passed)' $(RESET_X)/run.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(RESET_X)/run.log; exit 1; fi
@@ -49,7 +55,7 @@ reset-x-bad:
 	@sed '/axi_bvalid <= 1.b0;/d' rtl/top/drx_axi_slave.sv > $(RESET_X)/bad/drx_axi_slave.sv
 	@if cmp -s rtl/top/drx_axi_slave.sv $(RESET_X)/bad/drx_axi_slave.sv; then \
 	  echo "FAIL  reset-x bad input: no reset of axi_bvalid found to remove"; exit 1; fi
-	@printf '%s\n' $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv \
+	@printf '%s\n' $(RESET_X_BASE_RTL) $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv \
 	  | sed 's|^rtl/top/drx_axi_slave.sv$$|$(RESET_X)/bad/drx_axi_slave.sv|' > $(RESET_X)/bad/files.f
 	@echo "four-state reset of drx_top without the reset of axi_bvalid, log in $(RESET_X)/bad/run.log"
 	@if $(RESET_X_SIM) -f $(RESET_X)/bad/files.f > $(RESET_X)/bad/run.log 2>&1; then \
@@ -78,6 +84,12 @@ SCAN_SHIFT_RUN = timeout 600 $(1)/obj/scan_shift > $(1)/run.log 2>&1; status=$$?
 
 scan-shift: scan-shift-cut scan-shift-tile scan-shift-top
 
+# The top's shift runs on the top of the build by default. Point it at
+# another finished top, such as a metal-only change's folder, and its files
+# go into that folder's scan_shift/.
+SCAN_SHIFT_TOP_FOLDER ?= $(FINAL_TOP)
+SCAN_SHIFT_TOP := $(if $(filter $(BUILD)/drx_top,$(SCAN_SHIFT_TOP_FOLDER)),$(SCAN_SHIFT)/top,$(SCAN_SHIFT_TOP_FOLDER)/scan_shift)
+
 # cell models from the slow Liberty of each flavour
 $(SCAN_SHIFT)/cells.v:
 	@mkdir -p $(SCAN_SHIFT)/lib
@@ -90,18 +102,24 @@ $(SCAN_SHIFT)/cells.v:
 	  write_verilog -noattr $@"
 
 # netlists written from the placed databases
-$(SCAN_SHIFT)/%/netlist.v: $(BUILD)/drx_%/$(SCAN_SHIFT_STAGE).odb checks/scan_shift/write_netlist.tcl
+$(SCAN_SHIFT)/tile/netlist.v: $(BUILD)/drx_tile/$(SCAN_SHIFT_STAGE).odb checks/scan_shift/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	@echo "netlist of $< in $@"
 	@$(call SCAN_SHIFT_NETLIST,$<,$@)
 
-# chain tables and testbenches
-$(SCAN_SHIFT)/tile/chains.tsv: $(SCAN_SHIFT)/tile/netlist.v checks/scan_shift/chains.py checks/scan_shift/netlist.py checks/layout_db.py
-	python3 checks/scan_shift/chains.py $< --table $@ --bench $(dir $@)scan_shift_tb.sv
+$(SCAN_SHIFT_TOP)/netlist.v: $(SCAN_SHIFT_TOP_FOLDER)/$(SCAN_SHIFT_STAGE).odb checks/scan_shift/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	@echo "netlist of $< in $@"
+	@$(call SCAN_SHIFT_NETLIST,$<,$@)
 
-$(SCAN_SHIFT)/top/chains.tsv: $(SCAN_SHIFT)/top/netlist.v $(SCAN_SHIFT)/tile/chains.tsv checks/scan_shift/chains.py \
+# chain tables, the order of each chain's flops, and testbenches
+$(SCAN_SHIFT)/tile/chains.tsv: $(SCAN_SHIFT)/tile/netlist.v checks/scan_shift/chains.py checks/scan_shift/netlist.py checks/layout_db.py
+	python3 checks/scan_shift/chains.py $< --table $@ --order $(dir $@)order.tsv --bench $(dir $@)scan_shift_tb.sv
+
+$(SCAN_SHIFT_TOP)/chains.tsv: $(SCAN_SHIFT_TOP)/netlist.v $(SCAN_SHIFT)/tile/chains.tsv checks/scan_shift/chains.py \
   checks/scan_shift/netlist.py checks/layout_db.py
-	python3 checks/scan_shift/chains.py $< --block $(SCAN_SHIFT)/tile/chains.tsv --table $@ --bench $(dir $@)scan_shift_tb.sv
+	python3 checks/scan_shift/chains.py $< --block $(SCAN_SHIFT)/tile/chains.tsv --table $@ --order $(dir $@)order.tsv \
+	  --bench $(dir $@)scan_shift_tb.sv
 
 # simulation builds
 $(SCAN_SHIFT)/tile/obj/scan_shift: $(SCAN_SHIFT)/tile/chains.tsv $(SCAN_SHIFT_MODELS)
@@ -110,17 +128,17 @@ $(SCAN_SHIFT)/tile/obj/scan_shift: $(SCAN_SHIFT)/tile/chains.tsv $(SCAN_SHIFT_MO
 	  $(SCAN_SHIFT)/tile/scan_shift_tb.sv > $(SCAN_SHIFT)/tile/build.log 2>&1 || { tail -5 $(SCAN_SHIFT)/tile/build.log; exit 1; }
 
 # The top's build takes about four minutes and 6 GB.
-$(SCAN_SHIFT)/top/obj/scan_shift: $(SCAN_SHIFT)/top/chains.tsv $(SCAN_SHIFT)/tile/netlist.v $(SCAN_SHIFT_MODELS)
-	@echo "building the scan shift of the top with its tiles, log in $(SCAN_SHIFT)/top/build.log"
-	@$(SCAN_SHIFT_BUILD) -Mdir $(SCAN_SHIFT)/top/obj $(SCAN_SHIFT_MODELS) $(SCAN_SHIFT)/tile/netlist.v \
-	  $(SCAN_SHIFT)/top/netlist.v $(SCAN_SHIFT)/top/scan_shift_tb.sv > $(SCAN_SHIFT)/top/build.log 2>&1 \
-	  || { tail -5 $(SCAN_SHIFT)/top/build.log; exit 1; }
+$(SCAN_SHIFT_TOP)/obj/scan_shift: $(SCAN_SHIFT_TOP)/chains.tsv $(SCAN_SHIFT)/tile/netlist.v $(SCAN_SHIFT_MODELS)
+	@echo "building the scan shift of the top with its tiles, log in $(SCAN_SHIFT_TOP)/build.log"
+	@$(SCAN_SHIFT_BUILD) -Mdir $(SCAN_SHIFT_TOP)/obj $(SCAN_SHIFT_MODELS) $(SCAN_SHIFT)/tile/netlist.v \
+	  $(SCAN_SHIFT_TOP)/netlist.v $(SCAN_SHIFT_TOP)/scan_shift_tb.sv > $(SCAN_SHIFT_TOP)/build.log 2>&1 \
+	  || { tail -5 $(SCAN_SHIFT_TOP)/build.log; exit 1; }
 
 scan-shift-tile: $(SCAN_SHIFT)/tile/obj/scan_shift
 	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT)/tile); exit $$status
 
-scan-shift-top: $(SCAN_SHIFT)/top/obj/scan_shift
-	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT)/top); exit $$status
+scan-shift-top: $(SCAN_SHIFT_TOP)/obj/scan_shift
+	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT_TOP)); exit $$status
 
 # The tile's netlist with one chain cut, against the chains of the whole
 # netlist, must fail.

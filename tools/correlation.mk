@@ -24,17 +24,18 @@ CORRELATION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CORRELATION_THREADS)
 CORRELATION_TOP_ENV = TOP_TILE_LIB_SS=$(TILE_LIB_SS) TOP_TILE_LIB_FF=$(TILE_LIB_FF) TOP_SRAM_LIB=$(SRAM_LIB)
 
 # Compare a level's final timing with sign-off's in both modes, and fail
-# after both where either fails.
-# $(call correlate,LEVEL,FOLDER,VT,MORE ENVIRONMENT)
+# after both where either fails. The sign-off run is named after the
+# level's configuration, which for the top may be its metal-only change.
+# $(call correlate,LEVEL,FOLDER,VT,MORE ENVIRONMENT,CONFIGURATION)
 define correlate
 	@mkdir -p $(CORRELATION)
 	@failed=0; for mode in func shift; do \
-	  log=$(CORRELATION)/$(1)_$$mode.log; \
-	  table=$(CORRELATION)/$(1)_$$mode.txt; \
+	  log=$(CORRELATION)/$(5)_$$mode.log; \
+	  table=$(CORRELATION)/$(5)_$$mode.txt; \
 	  echo "$(1) $$mode against sign-off, log in $$log"; \
 	  rm -f $$table; \
 	  $(CORRELATION_ENV) $(4) FLOW_BUILD=$(2) FLOW_VT='$(3)' FLOW_SDC=constraints/$(1)_$$mode.sdc \
-	    CORRELATION_LEVEL=$(1) CORRELATION_MODE=$$mode CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF)/$(1)/timing/$$mode \
+	    CORRELATION_LEVEL=$(1) CORRELATION_MODE=$$mode CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF)/$(5)/timing/$$mode \
 	    CORRELATION_REPORT=$$table $(CORRELATION_RUN) > $$log 2>&1 || failed=1; \
 	  if [ -f $$table ]; then cat $$table; fi; \
 	  grep -E '^(PASS|FAIL)' $$log || { tail -5 $$log; failed=1; }; \
@@ -42,10 +43,10 @@ define correlate
 endef
 
 correlation-tile:
-	$(call correlate,drx_tile,$(TILE),$(TILE_VT))
+	$(call correlate,drx_tile,$(TILE),$(TILE_VT),,drx_tile)
 
 correlation-top:
-	$(call correlate,drx_top,$(TOP),$(TOP_VT),$(CORRELATION_TOP_ENV))
+	$(call correlate,drx_top,$(FINAL_TOP),$(TOP_VT),$(CORRELATION_TOP_ENV),$(FINAL_TOP_NAME))
 
 # make -k correlation writes every table where one level fails
 correlation: correlation-bad correlation-tile correlation-top

@@ -24,22 +24,25 @@ METAL_ECO_HOLD_MARGIN ?= 8
 # the slow corner's Liberty of the threshold flavours: $(call eco_libs,FLAVOURS)
 eco_libs = $(foreach vt,$(1),$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
-# Copy rtl/ into the ECO folder and apply the patch there, so that the
-# frozen design's sources stay as they are.
+# Copy rtl/ and tb/ into the ECO folder and apply the patch there, so that
+# the frozen design's sources and its locked bench stay as they are.
+ECO_BENCH_FILES := $(sort $(wildcard tb/*.sv tb/models/*.v))
+
 # $(call eco_rtl,FOLDER,SOURCES,PATCH)
 define eco_rtl
 $(1)/rtl.sum: FORCE
 	@test -n "$(3)" || { echo "give the RTL change as ECO_PATCH=eco/NAME.patch"; exit 1; }
 	@test -f "$(3)" || { echo "no patch $(3)"; exit 1; }
-	$$(call stamp,$$@,$(2) $(3),$(3))
+	$$(call stamp,$$@,$(2) $(ECO_BENCH_FILES) $(3),$(3))
 
-$(patsubst rtl/%,$(1)/rtl/%,$(2)) &: $(1)/rtl.sum
-	@rm -rf $(1)/rtl
+$(patsubst rtl/%,$(1)/rtl/%,$(2)) $(addprefix $(1)/,$(ECO_BENCH_FILES)) &: $(1)/rtl.sum
+	@rm -rf $(1)/rtl $(1)/tb
 	@mkdir -p $(1)
 	@cp -r rtl $(1)/rtl
-	@echo "applying $(3) to a copy of rtl/ in $(1)"
+	@cp -r tb $(1)/tb
+	@echo "applying $(3) to a copy of rtl/ and tb/ in $(1)"
 	@patch -p1 -s -d $(1) < $(3)
-	@touch $(patsubst rtl/%,$(1)/rtl/%,$(2))
+	@touch $(patsubst rtl/%,$(1)/rtl/%,$(2)) $(addprefix $(1)/,$(ECO_BENCH_FILES))
 endef
 
 # Prove a final netlist equal to the new netlist, every register, clock
@@ -79,10 +82,11 @@ $(1)/patch.tcl: $(1)/changes.json $(1)/cones.v $(ECO_NETLIST_SCRIPTS)
 	@python3 flow/eco/write_patch.py --changes $(1)/changes.json --mapped $(1)/mapped.json --out $$@
 
 # the patch on the base's final database, with the changed nets rerouted
-$(1)/final.odb: $(1)/patch.tcl $(1)/base.sum $(5) $(ECO_LAYOUT_SCRIPTS)
+# and each new register on a scan chain
+$(1)/final.odb: $(1)/patch.tcl $(1)/base.sum $(5) $(ECO_LAYOUT_SCRIPTS) flow/common/scan.tcl flow/common/spares.tcl
 	@echo "metal ECO on $(2)/final.odb, log in $(1)/logs/12_metal_eco.log"
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(1) FLOW_SDC=$(4) FLOW_VT='$(3)' THREADS=$(THREADS) $(9) \
-	  ECO_BASE=$(2)/final.odb ECO_BASE_DEF=$(2)/final.def ECO_PATCH_TCL=$(1)/patch.tcl METAL_ECO_HOLD_MARGIN=$(METAL_ECO_HOLD_MARGIN) \
+	  FLOW_CHAIN_LIMIT=$(CHAIN_LIMIT) ECO_BASE=$(2)/final.odb ECO_BASE_DEF=$(2)/final.def ECO_PATCH_TCL=$(1)/patch.tcl METAL_ECO_HOLD_MARGIN=$(METAL_ECO_HOLD_MARGIN) \
 	  $(PNR_RUN) $(5) > $(1)/logs/12_metal_eco.log 2>&1 || { rm -f $$@; tail -20 $(1)/logs/12_metal_eco.log; exit 1; }
 
 # the ECO's final netlist proved equal to the new netlist
@@ -92,13 +96,17 @@ $(1)/reports/eco_check.txt: $(1)/final.odb $(ECO_CHECK_SCRIPTS)
 	  > $(1)/logs/check.log 2>&1 || { grep -E '^FAIL' $(1)/logs/check.log | head -20; exit 1; }
 	@grep -E '^PASS' $(1)/logs/check.log | tee $$@
 
-# timing of the base and of the ECO in each mode, at SS for setup and FF for hold
+# Timing of the base and of the ECO in each mode, at SS for setup and FF
+# for hold: the worst ends, the ends that the ECO rewired, and the worst
+# slack through each net that it changed or moved. The ECO's run also times
+# the base's worst ends.
 $(1)/reports/eco_timing.txt: $(1)/final.odb flow/common/eco_timing.tcl flow/eco/summary.py
 	@for mode in $(6); do for side in before after; do \
-	  if [ $$$$side = before ]; then database=$(2)/final.odb; spef=$(1)/base.spef; \
-	  else database=$(1)/final.odb; spef=$(1)/final.spef; fi; \
+	  if [ $$$$side = before ]; then database=$(2)/final.odb; spef=$(1)/base.spef; watch=; \
+	  else database=$(1)/final.odb; spef=$(1)/final.spef; watch=$(1)/reports/timing_before_$$$$mode.txt; fi; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT='$(3)' THREADS=$(THREADS) $(9) ECO_TIMING_MODE=$$$$mode \
 	  ECO_TIMING_DB=$$$$database ECO_TIMING_SPEF=$$$$spef ECO_TIMING_SDC=$$(subst _func.,_$$$$mode.,$(4)) \
+	  ECO_TIMING_NETS=$(1)/reports/12_metal_eco_nets.tsv ECO_TIMING_WATCH=$$$$watch \
 	  ECO_TIMING_CELLS=$(1)/reports/12_metal_eco_cells.txt ECO_TIMING_REPORT=$(1)/reports/timing_$$$${side}_$$$$mode.txt \
 	  $(PNR_RUN) flow/common/eco_timing.tcl > $(1)/logs/timing_$$$${side}_$$$$mode.log 2>&1 \
 	  || { tail -20 $(1)/logs/timing_$$$${side}_$$$$mode.log; exit 1; }; done; done
@@ -144,6 +152,33 @@ $(eval $(call metal_eco,$(ECO_TOP),$(TOP),$(TOP_VT),$(TOP_SDC),flow/top/12_metal
 $(ECO_TOP)/final.gds: flow/top/merge.py
 
 eco-top: $(ECO_TOP)/reports/eco_check.txt $(ECO_TOP)/final.gds $(ECO_TOP)/reports/eco_timing.txt
+
+# The ECO's design names the patched copy's RTL and bench, so that sign-off
+# tests the change with the bench that the patch changed.
+ECO_TOP_DESIGN := $(ECO_TOP)/drx_top.json
+
+define ECO_DESIGN
+import json, sys
+source, folder, target = sys.argv[1:]
+design = json.load(open(source))
+def copy(path):
+    return f"{folder}/{path}" if path.startswith(("rtl/", "tb/")) else path
+design["files"] = [copy(path) for path in design["files"]]
+design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]
+json.dump(design, open(target, "w"), indent=2)
+endef
+export ECO_DESIGN
+
+$(ECO_TOP_DESIGN): designs/drx_top.json $(ECO_TOP_RTL) $(addprefix $(ECO_TOP)/,$(ECO_BENCH_FILES))
+	@python3 -c "$$ECO_DESIGN" designs/drx_top.json $(ECO_TOP) $@
+	@echo "design of the ECO in $@"
+
+.PHONY: eco-design-top eco-bench-top
+eco-design-top: $(ECO_TOP_DESIGN)
+
+# the patched bench on the patched RTL, as continuous integration runs it
+eco-bench-top: $(ECO_TOP_DESIGN)
+	signoff run signoff/drx_top_eco.toml -D build=$(BUILD) --only lock,design,bench -j 4 --out $(BUILD)/signoff/drx_top_eco.bench
 
 # The trials: each level's trial change through the stage, and a sign-off
 # of the frozen base layers, equivalence with the new netlist, routing, the

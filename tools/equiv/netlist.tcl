@@ -1,6 +1,15 @@
 # Netlist of a stage database
 
-read_db $::env(EQUIV_DB)
+# a stage database, or a netlist on the kit's and the macros' abstracts
+if {[info exists ::env(EQUIV_VERILOG)] && $::env(EQUIV_VERILOG) ne ""} {
+  foreach lef $::env(EQUIV_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(EQUIV_VERILOG)
+  link_design $::env(EQUIV_TOP)
+} else {
+  read_db $::env(EQUIV_DB)
+}
 set block [ord::get_db_block]
 
 # Leave out cells with no signal pin (taps, fillers, decaps), which carry no

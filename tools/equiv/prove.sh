@@ -23,28 +23,39 @@ step_time() {
   echo "$top: $1 in $((SECONDS - step_began)) s"
 }
 
-# Take the furthest stage database, passing over one that is older than the
-# stage before it, since the flow has not rerun it since.
+# Take the netlist that EQUIV_VERILOG names, or else the furthest stage
+# database, passing over one that is older than the stage before it, since
+# the flow has not rerun it since.
 if [[ ! -d $EQUIV_FLOW ]]; then
   echo "$top: FAIL, no flow folder $EQUIV_FLOW: run the layout flow first"
   exit 1
 fi
 flow=$(realpath -e "$EQUIV_FLOW")
-stage=""
-for candidate in $(cd "$flow" && ls | grep -E '^[0-9]+_[a-z]+\.odb$' | sort -n) final.odb; do
-  [[ -f $flow/$candidate ]] || continue
-  if [[ -n $stage && $flow/$candidate -ot $flow/$stage ]]; then
-    echo "$top: passing over $candidate, which is older than $stage"
-    continue
+if [[ -n ${EQUIV_VERILOG:-} ]]; then
+  if [[ ! -f $EQUIV_VERILOG ]]; then
+    echo "$top: FAIL, no netlist $EQUIV_VERILOG"
+    exit 1
   fi
-  stage=$candidate
-done
-if [[ -z $stage ]]; then
-  echo "$top: FAIL, no stage database in $flow: run the layout flow first"
-  exit 1
+  stage=$(basename "$EQUIV_VERILOG")
+  name=${stage%.v}
+  echo "$top: proving the netlist $EQUIV_VERILOG"
+else
+  stage=""
+  for candidate in $(cd "$flow" && ls | grep -E '^[0-9]+_[a-z]+\.odb$' | sort -n) final.odb; do
+    [[ -f $flow/$candidate ]] || continue
+    if [[ -n $stage && $flow/$candidate -ot $flow/$stage ]]; then
+      echo "$top: passing over $candidate, which is older than $stage"
+      continue
+    fi
+    stage=$candidate
+  done
+  if [[ -z $stage ]]; then
+    echo "$top: FAIL, no stage database in $flow: run the layout flow first"
+    exit 1
+  fi
+  name=${stage%.odb}
+  echo "$top: proving the netlist of $flow/$stage"
 fi
-name=${stage%.odb}
-echo "$top: proving the netlist of $flow/$stage"
 
 # name the sources that changed after the database, which the check will find
 for source in $EQUIV_SOURCES $EQUIV_SDC; do
@@ -55,7 +66,7 @@ done
 
 # write the stage's netlist and a copy without the scan outputs
 step_start
-EQUIV_DB=$flow/$stage EQUIV_NETLIST=$work/$name.v EQUIV_COPY=$inputs/net.v EQUIV_REMOVE_PORT=scan_out \
+EQUIV_DB=$flow/$stage EQUIV_VERILOG=${EQUIV_VERILOG:-} EQUIV_NETLIST=$work/$name.v EQUIV_COPY=$inputs/net.v EQUIV_REMOVE_PORT=scan_out \
   EQUIV_SINGLE=$inputs/single.v EQUIV_CLONE_HINTS=$inputs/clones \
   $EQUIV_PNR tools/equiv/netlist.tcl > "$work/logs/netlist.log" 2>&1 \
   || { tail -20 "$work/logs/netlist.log"; echo "$top: FAIL, the netlist could not be written"; exit 1; }
