@@ -171,6 +171,32 @@ def exclusive_cells(netlist, cone, allowed):
     return {name for name, ok in result.items() if ok}
 
 
+def reads_revision(netlist, net, limit):
+    """The revision tie cell that a net's combinational cone reads, if any.
+    Rewiring such a net would sweep the bit's only load, and the next
+    metal-only change could no longer move that bit."""
+    stack = [net]
+    seen = set()
+    while stack:
+        other = stack.pop()
+        if other in seen:
+            continue
+        seen.add(other)
+        if len(seen) > limit:
+            raise EcoError(f"the cone behind {net} has over {limit} nets")
+        driver = netlist.driver.get(other)
+        if driver is None or driver[0] == "port":
+            continue
+        if REVISION.match(driver[0]):
+            return driver[0]
+        instance = netlist.instances[driver[0]]
+        cell = netlist.cells[instance.master]
+        if cell.sequential:
+            continue
+        stack.extend(instance.pins[pin] for pin in cell.inputs if pin in instance.pins)
+    return None
+
+
 def rewire_candidates(design, register_names, data_net, target, sources, log):
     """Pins behind a changed register's data whose net, taken to a small
     function of itself and one or two sources, gives the new data. Each
@@ -647,6 +673,12 @@ def main():
                     inputs.append(("register", register, new.netlist.instances[register].master, output))
                 else:
                     inputs.append(("net", cut["name"], cut["invert"]))
+            described = f"{instance or name}/{pin} {form} g{table:0{1 << len(keys)}b}({', '.join(keys)})"
+            tie = reads_revision(final.netlist, final.netlist.instances[targets[0][0]].pins[targets[0][1]],
+                                 REWIRE_CONE_LIMIT) if form == "same" else None
+            if tie:
+                log(f"  passed over: {described}, whose old net reads {tie}")
+                continue
             patched = Design(patched_netlist(final.netlist, targets, form, table, inputs, final.netlist.cells),
                              held, clones=True, revision_leaves=False)
             pairs = [(f"{other}/D", patched.netlist.instances[other].pins["D"],
