@@ -104,27 +104,149 @@ set ::eco_sizes {
 
 proc eco_take_spare {master place use} {
   set masters [expr {[dict exists $::eco_sizes $master] ? [dict get $::eco_sizes $master] : [list $master]}]
-  set best ""
-  set best_distance 0
+  set candidates {}
   foreach name $masters {
     if {![dict exists $::eco_free $name]} {
       continue
     }
     foreach inst [dict get $::eco_free $name] {
-      set distance [eco_distance [eco_centre $inst] $place]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
+      lappend candidates [list $inst [eco_distance [eco_centre $inst] $place]]
     }
   }
-  if {$best eq ""} {
+  if {[llength $candidates] == 0} {
     error "no free spare $masters is left"
   }
+
+  # Among the spares within the window of the nearest, take the one that
+  # leaves the fewest registers out of a complete cluster's reach, then the
+  # nearest.
+  set candidates [lsort -integer -index 1 $candidates]
+  set nearest [lindex $candidates 0 1]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate inst distance
+    if {$distance > $nearest + $::eco_reach_window} {
+      break
+    }
+    set score [list [eco_reach_loss $inst] $distance]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 1 0] ||
+        ([lindex $score 0] == [lindex $best 1 0] && [lindex $score 1] < [lindex $best 1 1])} {
+      set best [list $inst $score]
+    }
+  }
+  lassign $best best score
   set name [[$best getMaster] getName]
   dict set ::eco_free $name [lsearch -all -inline -not -exact [dict get $::eco_free $name] $best]
   dict set ::eco_uses [$best getName] [list $best $use]
+  eco_reach_take $best
   return $best
+}
+
+# Reach of the spares. A cluster is complete while it has both inverter
+# sizes, both buffer sizes and one free cell of every other kind, and every
+# register must stay within the level's reach of a complete cluster,
+# counted to the cluster's farthest free cell, as the spare check counts it.
+set ::eco_kinds {
+  inv_small inverter inv_large inverter buf_small buffer buf_large buffer nand2_a nand2 nand2_b nand2
+  nor2_a nor2 nor2_b nor2 aoi21 aoi21 oai21 oai21 xor2 xor2 xnor2 xnor2 flop flop
+}
+set ::eco_kind_needs {inverter 2 buffer 2 nand2 1 nor2 1 aoi21 1 oai21 1 xor2 1 xnor2 1 flop 1}
+
+proc eco_cluster_complete {cells} {
+  set counts {}
+  foreach {kind inst} $cells {
+    dict incr counts [dict get $::eco_kinds $kind]
+  }
+  dict for {kind need} $::eco_kind_needs {
+    if {![dict exists $counts $kind] || [dict get $counts $kind] < $need} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the free cells of every cluster, and the complete clusters within reach of
+# every register
+proc eco_reach_setup {reach_um window_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::eco_reach [expr {round($reach_um * $dbu)}]
+  set ::eco_reach_window [expr {round($window_um * $dbu)}]
+  set ::eco_clusters {}
+  dict for {master insts} $::eco_free {
+    foreach inst $insts {
+      if {[regexp {^(spare_\d+)_(.*)$} [$inst getName] -> cluster kind] && [dict exists $::eco_kinds $kind]} {
+        dict lappend ::eco_clusters $cluster $kind $inst
+      }
+    }
+  }
+  set places {}
+  dict for {cluster cells} $::eco_clusters {
+    if {[eco_cluster_complete $cells]} {
+      dict set places $cluster [lmap {kind inst} $cells { eco_centre $inst }]
+    }
+  }
+  set ::eco_cover {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] ||
+        [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [eco_centre $inst] x y
+    set within {}
+    dict for {cluster cells} $places {
+      set far 0
+      foreach cell $cells {
+        set far [expr {max($far, abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y))}]
+        if {$far > $::eco_reach} {
+          break
+        }
+      }
+      if {$far <= $::eco_reach} {
+        lappend within $cluster
+      }
+    }
+    lappend ::eco_cover $within
+  }
+  set uncovered [llength [lsearch -all -exact $::eco_cover {}]]
+  puts "reach of the spares: [llength $::eco_cover] registers, $uncovered of them out of reach of a complete cluster before the change"
+}
+
+# whether taking a spare breaks its cluster
+proc eco_breaks {inst} {
+  regexp {^(spare_\d+)_} [$inst getName] -> cluster
+  set cells [dict get $::eco_clusters $cluster]
+  set left {}
+  foreach {kind other} $cells {
+    if {$other ne $inst} {
+      lappend left $kind $other
+    }
+  }
+  list $cluster [expr {[eco_cluster_complete $cells] && ![eco_cluster_complete $left]}] $left
+}
+
+# the registers that taking a spare would leave out of reach
+proc eco_reach_loss {inst} {
+  lassign [eco_breaks $inst] cluster breaks
+  if {!$breaks} {
+    return 0
+  }
+  set lost 0
+  foreach within $::eco_cover {
+    if {[llength $within] == 1 && [lindex $within 0] eq $cluster} {
+      incr lost
+    }
+  }
+  return $lost
+}
+
+proc eco_reach_take {inst} {
+  lassign [eco_breaks $inst] cluster breaks left
+  dict set ::eco_clusters $cluster $left
+  if {$breaks} {
+    set ::eco_cover [lmap within $::eco_cover { lsearch -all -inline -not -exact $within $cluster }]
+  }
 }
 
 # Take a net off a pin and put another on it. Spares, their tie nets and
@@ -505,6 +627,7 @@ proc eco_apply {} {
   set ::eco_all_touched {}
   set ::eco_held {}
   set ::eco_free [eco_free_spares]
+  eco_reach_setup $::env(METAL_ECO_REACH_UM) $::env(METAL_ECO_REACH_WINDOW_UM)
   set ::eco_uses {}
   set ::eco_scan_links {}
   set ::eco_lost {}
