@@ -21,6 +21,10 @@ ECO_LAYOUT_SCRIPTS := flow/common/metal_eco.tcl flow/common/stage.tcl
 # at global route.
 METAL_ECO_HOLD_MARGIN ?= 8
 
+# Keep every register within the spare check's reach of a complete cluster
+# where a spare within the window of the nearest allows it.
+METAL_ECO_REACH_WINDOW_UM ?= 30
+
 # the slow corner's Liberty of the threshold flavours: $(call eco_libs,FLAVOURS)
 eco_libs = $(foreach vt,$(1),$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
@@ -87,6 +91,7 @@ $(1)/final.odb: $(1)/patch.tcl $(1)/base.sum $(5) $(ECO_LAYOUT_SCRIPTS) flow/com
 	@echo "metal ECO on $(2)/final.odb, log in $(1)/logs/12_metal_eco.log"
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(1) FLOW_SDC=$(4) FLOW_VT='$(3)' THREADS=$(THREADS) $(9) \
 	  FLOW_CHAIN_LIMIT=$(CHAIN_LIMIT) ECO_BASE=$(2)/final.odb ECO_BASE_DEF=$(2)/final.def ECO_PATCH_TCL=$(1)/patch.tcl METAL_ECO_HOLD_MARGIN=$(METAL_ECO_HOLD_MARGIN) \
+	  METAL_ECO_REACH_WINDOW_UM=$(METAL_ECO_REACH_WINDOW_UM) \
 	  $(PNR_RUN) $(5) > $(1)/logs/12_metal_eco.log 2>&1 || { rm -f $$@; tail -20 $(1)/logs/12_metal_eco.log; exit 1; }
 
 # the ECO's final netlist proved equal to the new netlist
@@ -130,7 +135,7 @@ ECO_TILE_STREAM = $(STREAM_RUN) flow/common/stream.py -rd def_file=$(ECO_TILE)/f
 $(eval $(call eco_rtl,$(ECO_TILE),$(TILE_RTL),$(ECO_PATCH)))
 $(eval $(call synthesis,$(ECO_TILE),drx_tile,$(ECO_TILE_RTL),$(TILE_SDC),$(TILE_VT)))
 $(ECO_TILE)/1_synth.sum: $(ECO_TILE_RTL)
-$(eval $(call metal_eco,$(ECO_TILE),$(TILE),$(TILE_VT),$(TILE_SDC),flow/tile/12_metal_eco.tcl,func shift,$(ECO_TILE_STREAM)))
+$(eval $(call metal_eco,$(ECO_TILE),$(TILE),$(TILE_VT),$(TILE_SDC),flow/tile/12_metal_eco.tcl,func shift,$(ECO_TILE_STREAM),,METAL_ECO_REACH_UM=20))
 
 eco-tile: $(ECO_TILE)/reports/eco_check.txt $(ECO_TILE)/final.gds $(ECO_TILE)/reports/eco_timing.txt
 
@@ -139,7 +144,7 @@ eco-tile: $(ECO_TILE)/reports/eco_check.txt $(ECO_TILE)/final.gds $(ECO_TILE)/re
 # GDS merged into the top's
 
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_TOP)/rtl/%,$(TOP_RTL))
-ECO_TOP_ENV = TOP_TILE_LIB_SS=$(TILE_LIB_SS) TOP_TILE_LIB_FF=$(TILE_LIB_FF) TOP_SRAM_LIB=$(SRAM_LIB) \
+ECO_TOP_ENV = METAL_ECO_REACH_UM=30 TOP_TILE_LIB_SS=$(TILE_LIB_SS) TOP_TILE_LIB_FF=$(TILE_LIB_FF) TOP_SRAM_LIB=$(SRAM_LIB) \
 	ECO_TIMING_MACRO_LIBS_SS='$(TILE_LIB_SS) $(SRAM_LIB)' ECO_TIMING_MACRO_LIBS_FF='$(TILE_LIB_FF) $(SRAM_LIB)'
 ECO_TOP_STREAM = $(STREAM_RUN) flow/top/merge.py -rd def_file=$(ECO_TOP)/final.def -rd out_file=$(ECO_TOP)/final.gds \
 	-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(TOP_LEFS)' \
