@@ -992,6 +992,90 @@ proc eco_pad_hold {margin drc_report layers {rounds 4}} {
   error "hold of the rewired registers still short after $rounds rounds of spare buffers"
 }
 
+# the worst slew at the slow corner on any pin of a net
+proc eco_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# A source net that the ECO tapped takes the spare gates' wire and pins on
+# top of its own loads. Where a pin of such a net comes within the margin of
+# the slew limit, put the spare gates' pins behind a free spare buffer at
+# the net's driver, so that the net keeps nearly its old load, and route the
+# changed nets again. Returns report lines.
+proc eco_repair_slew {limit_ps drc_report layers {rounds 3}} {
+  set report {}
+  set count 0
+  set buffered {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    extract_parasitics -for_timing
+    set slow {}
+    foreach name [lsort [dict keys $::eco_all_touched]] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL" || [dict exists $buffered $name] || [string match eco_* $name]} {
+        continue
+      }
+      set slew [eco_net_slew $net]
+      if {$slew > $limit_ps} {
+        lappend slow [list $net $slew]
+      }
+    }
+    if {[llength $slow] == 0} {
+      return $report
+    }
+    global_route -start_incremental
+    set ::eco_touched {}
+    set ::eco_held {}
+    foreach entry $slow {
+      lassign $entry net slew
+      set driver ""
+      set added {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal] && [string match spare_* [[$iterm getInst] getName]]} {
+          lappend added $iterm
+        }
+      }
+      if {$driver eq "" || [llength $added] == 0} {
+        error "net [$net getName] has a slew of [format %.1f $slew] ps and no spare gate loads to move behind a buffer"
+      }
+      set buffer [eco_take_spare BUFx4_ASAP7_75t_L [eco_centre $driver] "slew buffer of [$net getName]"]
+      set branch [odb::dbNet_create [ord::get_db_block] eco_slew_$count]
+      incr count
+      foreach iterm $added {
+        eco_rewire $iterm $branch
+      }
+      eco_rewire [$buffer findITerm Y] $branch
+      eco_rewire [$buffer findITerm A] $net
+      dict set buffered [$net getName] 1
+      lappend report [format "slew of %s %.1f ps: spare %s (%s) at its driver %s drives the %d spare gate pins on %s" \
+        [$net getName] $slew [$buffer getName] [[$buffer getMaster] getName] [$driver getName] [llength $added] \
+        [$branch getName]]
+      foreach other [dict keys $::eco_touched] {
+        dict set ::eco_all_touched $other [dict get $::eco_touched $other]
+      }
+    }
+    eco_hold_again
+    eco_route [dict values $::eco_touched] $drc_report $layers
+  }
+  error "slew of the tapped nets still over $limit_ps ps after $rounds rounds of spare buffers"
+}
+
 # Extract a DEF of the open database as the finish does: in sign-off's
 # engine where the build names one (extract_final), else in the router.
 proc eco_extract {name def spef} {
@@ -1038,8 +1122,11 @@ proc eco_run {patch layers hold_margin} {
   puts "rerouting [llength $touched] nets whose pins changed"
   set rounds [eco_route $touched $drc $layers]
 
-  # pad the rewired registers' hold with spare buffers
-  set padding [eco_pad_hold $hold_margin $drc $layers]
+  # buffer the tapped nets whose slew comes near the limit, then pad the
+  # rewired registers' hold with spare buffers
+  set slew [eco_repair_slew $::env(METAL_ECO_SLEW_PS) $drc $layers]
+  puts [join $slew "\n"]
+  set padding [concat $slew [eco_pad_hold $hold_margin $drc $layers]]
   puts [join $padding "\n"]
 
   # hold the chains to the scan rules, and note what the clusters gave
