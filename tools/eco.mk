@@ -21,6 +21,11 @@ ECO_LAYOUT_SCRIPTS := flow/common/metal_eco.tcl flow/common/stage.tcl
 # at global route.
 METAL_ECO_HOLD_MARGIN ?= 8
 
+# Buffer a net that the ECO tapped where a pin's slew at SS passes 240 ps,
+# three quarters of the kit's 320 ps limit, in the router's timing, which
+# read within 2 ps of sign-off's on such a net.
+METAL_ECO_SLEW_PS ?= 240
+
 # Keep every register within the spare check's reach of a complete cluster
 # where a spare within the window of the nearest allows it.
 METAL_ECO_REACH_WINDOW_UM ?= 30
@@ -91,7 +96,7 @@ $(1)/final.odb: $(1)/patch.tcl $(1)/base.sum $(5) $(ECO_LAYOUT_SCRIPTS) flow/com
 	@echo "metal ECO on $(2)/final.odb, log in $(1)/logs/12_metal_eco.log"
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(1) FLOW_SDC=$(4) FLOW_VT='$(3)' THREADS=$(THREADS) $(9) \
 	  FLOW_CHAIN_LIMIT=$(CHAIN_LIMIT) ECO_BASE=$(2)/final.odb ECO_BASE_DEF=$(2)/final.def ECO_PATCH_TCL=$(1)/patch.tcl METAL_ECO_HOLD_MARGIN=$(METAL_ECO_HOLD_MARGIN) \
-	  METAL_ECO_REACH_WINDOW_UM=$(METAL_ECO_REACH_WINDOW_UM) \
+	  METAL_ECO_REACH_WINDOW_UM=$(METAL_ECO_REACH_WINDOW_UM) METAL_ECO_SLEW_PS=$(METAL_ECO_SLEW_PS) \
 	  $(PNR_RUN) $(5) > $(1)/logs/12_metal_eco.log 2>&1 || { rm -f $$@; tail -20 $(1)/logs/12_metal_eco.log; exit 1; }
 
 # the ECO's final netlist proved equal to the new netlist
