@@ -454,13 +454,63 @@ its power goal. In a metal-only change, the flop's clock pin is taken off
 the tie net and joined to the nearest leaf net of the clock tree, which
 adds one sink of about 0.5 fF to that leaf. The flop has no reset pin, so
 a reset comes in through its data, from a spare gate and the local reset
-register. Its scan pins stay tied, so a new register is outside the scan
-chains.
+register. Its scan pins are taken off the tie net too: the stage puts it
+into the nearest chain in metal, between two neighbours on that chain,
+with the scan enable net of the next flop and its scan input from the one
+before, and the hand-off's chain order (``chains.tsv``) follows.
 
 The metal revision in bits 7:0 of ``ID`` is driven by 16 tie cells of the
 register block, a ``TIEHIx1`` and a ``TIELOx1`` a bit, placed side by side.
 The hand-off folder of the block lists them (``revision.tsv``) with the
 cell that drives each bit.
+
+Release 1.3's change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the loss flag in ``STATUS`` bit 3 and sets the metal
+revision to 0x02 (Loss flag in the interface specification). The figures
+below come from the trial runs on a copy of release 1.2's base
+(``runs/2026-12-25-release-1.3-trials.rst``), until the release run
+replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - spare cells taken
+     - cluster 36: both inverters, AOI21, OAI21 and the flop; cluster 35:
+       the larger inverter and OAI21; cluster 51: the larger buffer;
+       cluster 46: the smaller buffer
+   * - what the flag takes
+     - 6 gates and a flop, with 2 buffers for the slew of two tapped nets
+   * - left free in the block
+     - 1,096 spare gates and 91 spare flops; every register within 28.3 um
+       of a complete cluster (limit 30 um)
+   * - revision cells
+     - bits 0 and 1 moved to the other tie cell of their pair (0x02)
+   * - scan
+     - the flop on chain ``scan_in[519]``, 377 flops long
+   * - nets with changed pins
+     - 25
+   * - nets rerouted
+     - 663 in sign-off's frozen check; of those the stage saw 534 that the
+       detailed router moved to make way for the new wires
+   * - changed layers
+     - metal and via layers alone; the block's LEF equals release 1.2's
+   * - setup at SS, sign-off
+     - +5.08 ps at ``u_out_gather.fifo_count[4]``, as before;
+       ``u_regs.centre_read_result[12]`` from +5.81 to +5.37 ps
+   * - hold at FF, sign-off
+     - +9.74 ps, against +9.14 ps before
+   * - flat timing at FF
+     - +3.9 ps hold, as before, on a tile's word port into a sample buffer;
+       +5.0 ps setup at SS, against +5.5 ps
+
+The next metal-only change starts from release 1.3's layout and not from
+release 1.2's, with the cells above already taken. The hand-off's spare map
+marks them, and the stage takes only cells whose inputs are all on their
+cluster's tie net and whose outputs are open, so it passes over them.
 
 Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -135,6 +135,45 @@ cycles. Its one run, ``word_port``, passes when:
 - ``word_valid`` and ``word_data`` hold until the word is taken,
 - each instant gives four words a lane and no more.
 
+Loss flag of release 1.3
+------------------------
+
+Release 1.3's change of the RTL and of the testbench is one patch,
+``eco/status_loss.patch``, which make applies to a copy of ``rtl/`` and
+``tb/`` (``build/eco/drx_top/``). The testbench in ``tb/`` stays release
+1.2's and equal to the lock. Sign-off runs the patched testbench on the
+patched RTL through the change's configuration, ``signoff/drx_top_eco.toml``,
+whose design names the copy (``make eco-bench-top``).
+
+A loss with ``LOST`` saturated cannot be made at the ports, since
+saturating it takes about 1.3e12 cycles and the testbench may not reach
+inside the design. A unit bench covers it, ``tests/unit/top/tb_loss_flag.sv``
+(``make bench-loss-flag``). It holds release 1.3's ``drx_top`` with
+behavioural tiles, holds ``out_ready`` low so that instants are lost at
+admission, and loads ``LOST`` with 0xFFFFFFFE by a force that a port read
+confirms. At the AXI4-Lite port it checks that the loss that saturates
+``LOST`` and a later loss with ``LOST`` at 0xFFFFFFFF each set ``STATUS``
+bit 3, that ``LOST`` stays at 0xFFFFFFFF, and that reads of ``LOST`` and
+``ISSUED`` leave the bit set while a ``STATUS`` read clears it. It runs in
+Verilator from one random start state. A variant of the RTL that sets the
+bit only when ``LOST`` counts fails it on the saturated case alone
+(``make bench-loss-flag-bad``). It does not cover a loss in the cycle of a
+read, a reset of the slave or of the core, or the real tiles, which the
+patched testbench covers.
+
+The changed layout is checked as the base was: scan shift through every
+chain with the new register on chain ``scan_in[519]``, the floorplan and
+scan check on the changed layout (which fails a used spare flop on no
+chain, case ``tests/cases/floorplan_bad/tile_used_spare``), and the spare
+check, which leaves the taken cells out (case
+``tests/cases/spares/used.def``). Equivalence of the changed top with the
+patched RTL is proved in two steps: the checker proves the change's
+synthesized netlist equal to the patched RTL, and the stage proves the
+changed layout's netlist equal to that netlist at every register and
+output (``make equiv-top``). The checker gave no answer within 600 s on the
+changed layout's own netlist. Sign-off's ``equiv`` and ``rtl`` checks
+compare the changed layout's netlist with both directly.
+
 Running the testbench
 ---------------------
 

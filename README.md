@@ -11,6 +11,16 @@ tile it serves 64 coils.
 
 ![Routed drx_top, run rel16](doc/images/drx_top.png)
 
+Release 1.3 adds one register in metal alone on release 1.2's layout: bit 3
+of `STATUS` tells the host that an instant was lost since it last read
+`STATUS`, and the metal revision in `ID` reads 0x02. The change is
+`eco/status_loss.patch`, applied to a copy of `rtl/` and `tb/`, and `make
+signoff` now builds release 1.2's base, checks it against that release's
+digests and makes and signs off the change. Its clean release run has not
+been made yet, so release 1.3 is not signed off; the trial runs on release
+1.2's base below passed every sign-off check and every check of the
+project's own that they ran (`runs/2026-12-25-release-1.3-trials.rst`).
+
 Release 1.2 is signed off at commit `61db1ca`. Its clean run `rel16`,
 `make signoff SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from a fresh clone with an
 empty build folder, passed every item: the whole sign-off and the release
@@ -166,10 +176,12 @@ Open:
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-checks, bad-input cases of the checks, sign-off's function checks, both levels to the routed layout, flow gate, early checks, floorplan check, equivalence |
-| `make signoff` | from an empty build: both levels to GDS and views, the whole sign-off of each level, every own check, equivalence and the hand-off; `SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` adds the release runs; 4 h 1 min in run `rel16` |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode of both levels, with the clone report, the power figures and the views check, in `build/handoff/` |
+| `make signoff` | from an empty build: both levels to GDS and views, release 1.2's base checked against its digests, the metal-only change of `RELEASE_PATCH` (release 1.3's by default) on it, the whole sign-off of the tile and of the changed top, every own check on the changed top, equivalence, correlation and the hand-off; `SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` adds the release runs; `RELEASE_PATCH=` signs off the base alone as release 1.2 did (4 h 1 min in run `rel16`) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode of both levels, with the clone report, the power figures and the views check, in `build/handoff/`; for the changed top also its chain order, spare map with the cells taken, revision cells, the layers that changed and the comparison of its LEF with release 1.2's |
 | `make finish-tile`, `make finish-top` | one level to its final layout, rerunning only the stages whose inputs changed |
-| `make eco-tile ECO_PATCH=eco/NAME.patch`, `make eco-top ...` | a metal-only change of the RTL on a finished level, in `build/eco/` |
+| `make eco-tile ECO_PATCH=eco/NAME.patch`, `make eco-top ...` | a metal-only change of the RTL and bench on a finished level, in `build/eco/`; `make eco-top` alone makes release 1.3's |
+| `make eco-bench-top`, `make bench-loss-flag` | sign-off's lock, design and bench checks on the patched RTL with the patched bench, and the unit bench of the loss flag with `LOST` saturated |
+| `make check-base` | the base's final DEF, netlist and abstracts against release 1.2's digests |
 | `make eco-trial-tile`, `make eco-trial-top` | the stage on the committed trial patch and its six sign-off checks; about 9 and 75 minutes |
 | `make check-spares`, `make correlation` | the spare check of both levels, and the flow's final slack beside sign-off's after a sign-off run |
 
@@ -198,4 +210,4 @@ tools and the open tools listed in `tools/README.rst`.
 | `doc/` | specification, interface, design review, model guide |
 | `runs/` | the table of runs and the records of deciding runs |
 | `tests/` | unit benches, the revision bench (`bench/`), proofs of mutants (`formal/`), test inputs (`cases/`) |
-| `eco/` | RTL patches of the metal-only ECO trials |
+| `eco/` | release 1.3's change (`status_loss.patch`), the trial patches, and release 1.2's digests |
