@@ -161,6 +161,12 @@ bit only when ``LOST`` counts fails it on the saturated case alone
 read, a reset of the slave or of the core, or the real tiles, which the
 patched testbench covers.
 
+The mutant draw of the patched RTL is release 1.2's draw: in the trial
+runs it caught 28 of 30 and 16 of 20 control mutants, and its survivors
+are top 3, 24, 91, 94, 102 and 108, with the reasons given under Mutants.
+Top 94 rests on reasoning alone, as before. The change's own code drew no
+mutant.
+
 The changed layout is checked as the base was: scan shift through every
 chain with the new register on chain ``scan_in[519]``, the floorplan and
 scan check on the changed layout (which fails a used spare flop on no
@@ -307,6 +313,11 @@ this size. The table gives the reason for each. Offsets are in cycles after
 
 Known weaknesses
 ----------------
+
+The unit benches in ``tests/unit/top`` other than ``tb_loss_flag`` were
+written for an earlier RTL and no make target runs them. ``tb_axi_regs``
+no longer builds on release 1.2's RTL: it does not drive the coefficient
+store's ``test_mode`` input, and its script leaves out the revision cells.
 
 In the release 1.1 run ``rel13`` the sign-off's draws catch 90% of the
 tile's mutants and 90% of its control mutants, and at the top 28 of 30

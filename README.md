@@ -143,8 +143,29 @@ Closed:
   survivors of the top's draw proved unobservable at the ports for inputs
   that the specification allows (`make formal-mutants`), with the input
   rules that those proofs take proved at the top
+- release 1.3's change, made and checked on a copy of release 1.2's base
+  (`runs/2026-12-25-release-1.3-trials.rst`): the specification and review
+  of the change, the patch of the RTL and the bench, the patched bench (11
+  runs passing), the unit bench of a loss with `LOST` saturated, the stage
+  with scan stitching in metal, reach-aware choice of spares, slew buffers
+  and the reroute report, the spare and floorplan checks that see used
+  cells, the ECO configuration with the block's power goal; sign-off's
+  checks of the changed top all passed in two partial runs (no whole run
+  yet), and so did scan shift, flat timing, loads, port skew, SLVT, views,
+  correlation, spares, floorplan and equivalence on it
 
 Open:
+- Release 1.3 is not signed off: its clean `make signoff SIGNOFF_RECORD=1
+  SIGNOFF_RELEASE=1` run (base, change, whole sign-off and release run of
+  the tile and of the changed top, every own check, hand-off), planned at
+  about four and a half hours, has not been made. The figures for release
+  1.3 in the integration notes come from the trial runs, not from it.
+- The stage leaves 534 neighbour nets moved by the detailed router's
+  repair of the new wires (663 in sign-off's count); their worst setup
+  and hold are listed before and after, and no way was found to keep
+  them in place (fixed wires stall the router).
+- The checker gave no answer on the changed layout's own netlist, so the
+  changed top's equivalence with the RTL is proved in two steps.
 - Margins stay thin in run `rel16`: top setup +5.1 ps (sign-off, at
   `u_out_gather.fifo_count[4]`), flat hold +3.9 ps at FF (a tile's word port
   into a sample buffer), flat setup +5.5 ps; power 1.36 mW under the
