@@ -163,7 +163,8 @@ patched testbench covers.
 
 The mutant draw of the patched RTL is release 1.2's draw: in the trial
 runs it caught 28 of 30 and 16 of 20 control mutants, and its survivors
-are top 3, 24, 91, 94, 102 and 108, with the reasons given under Mutants.
+are 3, 24, 91, 94, 102 and 108, with the reasons given under Mutants
+(survivor 3 is row top 2's mutant, ``drx_tile.sv`` line 68).
 Top 94 rests on reasoning alone, as before. The change's own code drew no
 mutant.
 

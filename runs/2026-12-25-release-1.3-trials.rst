@@ -135,8 +135,9 @@ run.
      - the same
 
 The mutant draw of the patched RTL is the draw of release 1.2: its
-survivors are top 3 and 24 of all modules and 91, 94, 102 and 108 of the
-control logic, whose reasons the verification plan gives. The change adds
+survivors are 3 and 24 of all modules and 91, 94, 102 and 108 of the
+control logic. Survivor 3 is the mutant of row top 2 of the verification
+plan (``drx_tile.sv``, line 68), and the others keep their numbers. The change adds
 no survivor.
 
 The project's own checks on the changed top passed: scan shift through all
