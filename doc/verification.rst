@@ -145,6 +145,60 @@ Release 1.3's change of the RTL and of the testbench is one patch,
 patched RTL through the change's configuration, ``signoff/drx_top_eco.toml``,
 whose design names the copy (``make eco-bench-top``).
 
+The patched testbench keeps every run and check of release 1.2's and adds
+the loss flag's cases to run ``overflow``, where a driver meets lost
+instants. It keeps every read of ``STATUS`` and ``LOST`` and judges bit 3 at
+the run's end, once the output stream has shown which instants were lost,
+by the rule of the interface specification (Loss flag): the bit is set by a
+loss that ``LOST`` counted at or after the edge at which the previous
+``STATUS`` read took its value and before this read's, and cleared by the
+read. The run covers these cases:
+
+- set by a loss, and held across reads of ``LOST``, ``ISSUED``, every other
+  register and a refused write to ``STATUS``, then cleared by a ``STATUS``
+  read, and 0 in the read after it
+- a read that takes its value in the cycle in which ``LOST`` counts a loss,
+  and in the cycles before and after it, swept on both parities of the
+  ``aclk`` edges against the gate checks; the same cycle's read returns the
+  bit as before the loss and the next read reports it
+- a loss that no ``STATUS`` read follows before the next loss
+- a reset of the slave alone during a ``STATUS`` read after a loss: the
+  answer is dropped, the read still clears the bit, and ``LOST`` counts the
+  loss; and a reset of the slave alone after a loss, with no read in the
+  core, which leaves the bit set
+- a core reset while a loss is pending, after which the bit reads 0
+
+Bits 2:0 of ``STATUS`` keep their checks in every run. Runs without a lost
+instant expect bit 3 at 0 in every read.
+
+These expectations of release 1.2's testbench move with the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 30 22
+
+   * - Expectation
+     - Release 1.2
+     - Release 1.3
+     - Moved by
+   * - ``ID`` read value (``ID_VALUE`` in ``drx_tb``)
+     - 0x44525801
+     - 0x44525802
+     - Register map (metal revision)
+   * - ``STATUS`` bit 3
+     - 0 in every read
+     - 0 in runs without a lost instant; judged by the flag's rule in runs
+       that lose instants
+     - Register map and Loss flag
+   * - revision bench (``+revision`` in the configuration)
+     - 1
+     - 2
+     - Register map (metal revision)
+   * - watchdog of run ``overflow``
+     - 22,000 cycles
+     - 52,000 cycles
+     - the run's added cases, not a rule of the specification
+
 A loss with ``LOST`` saturated cannot be made at the ports, since
 saturating it takes about 1.3e12 cycles and the testbench may not reach
 inside the design. A unit bench covers it, ``tests/unit/top/tb_loss_flag.sv``
