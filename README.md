@@ -211,8 +211,10 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks, the checks' bad-input cases, sign-off's lock, design and bench
 checks at both levels, the flow at full size at both levels, the flow gate,
-sign-off's early checks on the placed levels, the floorplan check and the
-equivalence of each level's last netlist with the RTL.
+sign-off's early checks on the placed levels, the floorplan check, the
+equivalence of each level's last netlist with the RTL, and release 1.3's
+patched bench on its patched RTL with the unit bench of the loss flag. It
+took 28 min 44 s on commit `5db4036` from a fresh clone with an empty HOME.
 
 The sign-off is the installed `signoff` command, configured in `signoff/`.
 The project also needs the synthesis, layout, simulation and equivalence
