@@ -111,7 +111,7 @@ index e6476ba..3444ebc 100644
  
    // register map
 diff --git a/tb/drx_tb.sv b/tb/drx_tb.sv
-index 9a38585..9b0a0ff 100644
+index 9a38585..82eba64 100644
 --- a/tb/drx_tb.sv
 +++ b/tb/drx_tb.sv
 @@ -15,7 +15,8 @@ module drx_tb;
@@ -293,10 +293,10 @@ index 9a38585..9b0a0ff 100644
 +  // Loss flag
 +
 +  // the start of the last core reset at or before a cycle, which cleared
-+  // every loss before it
++  // every loss before it, or the start of the run
 +  function automatic longint epoch_start(longint at);
 +    longint start;
-+    start = -NEVER;
++    start = 0;
 +    for (int index = 0; index < events.reset_count; index++)
 +      if (events.reset_start[index] <= at)
 +        start = events.reset_start[index];
@@ -351,7 +351,7 @@ index 9a38585..9b0a0ff 100644
 +    longint since;
 +    longint from;
 +    bit expected;
-+    since = -NEVER;
++    since = 0;
 +    foreach (flag_reads[index]) begin
 +      read = flag_reads[index];
 +      if (!read.status || !(read.answered || read.dropped))
@@ -886,14 +886,16 @@ index 9a38585..9b0a0ff 100644
      note($sformatf("out_ready released with LOST at %0d and ISSUED at %0d", last_lost, last_issued));
      base = lead_model().issued;
      ready_hold_low = 0;
-@@ -1713,6 +2316,47 @@ module drx_tb;
+@@ -1713,6 +2316,49 @@ module drx_tb;
      if (model.first_lost < 2 + 32 / LANES)
        fail($sformatf("instant %0d is lost, but the buffers hold instants 2 to %0d", model.first_lost,
                       1 + 32 / LANES));
 +
 +    // A core reset while bit 3 holds the losses since the last STATUS read.
-+    // The frame markers move one cycle later inside the reset, so that gate
-+    // checks fall on the other parity of the aclk edges from then on.
++    // Reads take their value four cycles after an aclk edge and every loss
++    // comes at the same place in a frame, so one frame phase puts reads at
++    // every other cycle around a loss only. The frame markers move one cycle
++    // later inside the reset, and the reads after it meet the cycles between.
 +    rst_n = 0;
 +    wait_cycles(16);
 +    frame_start = (frame_start + 1) % 4;
