@@ -222,6 +222,22 @@ are 3, 24, 91, 94, 102 and 108, with the reasons given under Mutants
 Top 94 rests on reasoning alone, as before. The change's own code drew no
 mutant.
 
+The draw holds no mutant of the flag's own logic. Six changes of the
+flag made by hand in scratch copies of the patched RTL (a clear that wins
+over a loss in its cycle, the bit set a cycle early or late, no clear at a
+core reset, bit 3 never read out, a clear by any read) each failed run
+``overflow``. These copies are not in the repository and no target runs
+them.
+
+The specification leaves some points to the testbench, which measures or
+avoids them: the port cycle at which ``LOST`` counts a loss (the bench
+measures the gate check plus 3), the frame phase after a core reset (the
+bench moves the frame markers by one cycle inside a core reset so that
+reads meet both parities), a read behind a write (kept away from losses),
+and the early end of the slave-reset window (``h + 2`` to ``h + 3``), which
+a master that drops its valids at the reset cannot reach. A core reset
+that meets a loss counted in its first cycles is not tested.
+
 The changed layout is checked as the base was: scan shift through every
 chain with the new register on chain ``scan_in[519]``, the floorplan and
 scan check on the changed layout (which fails a used spare flop on no
@@ -341,7 +357,10 @@ this size. The table gives the reason for each. Offsets are in cycles after
      - resampler, coil 3: a new output goes to the window while the queue
        still drains
      - Coil 3 drains from 129 for as many cycles as it holds outputs, and
-       ``14 + 4Rk`` falls into that span for no R from 8 to 64. A gate edge
+       ``14 + 4Rk`` falls into that span for no R from 8 to 64, by one
+       cycle at R = 29 (the output at 130 after the one queued output
+       drains at 129) and by three or more at every other R. A copy with
+       the mutant in all tiles passed run ``rates`` changed to R = 29. A gate edge
        during an instant moves the grid, but then the output lost is one of
        the first four of the new readout, which the settling time discards.
        The same change on coil 2 is caught by run ``rates`` at R = 21. No
