@@ -162,33 +162,65 @@ clean-tile:
 	rm -rf $(TILE)
 
 # ---------------------------------------------------------------------------
+# the release's RTL
+
+# Release 1.3 is release 1.2's RTL with the changes of the top in eco/,
+# applied in order to a copy of rtl/ and tb/, so that rtl/, tb/ and the
+# bench's cases stay as release 1.2 has them and the bench stays locked. The
+# top is laid out from the copy; the tile's RTL is unchanged. RELEASE_PATCH=
+# builds release 1.2's RTL.
+RELEASE_PATCH ?= eco/status_loss.patch eco/port_repair.patch
+RELEASE_SOURCE := $(BUILD)/release
+RELEASE_BENCH_FILES := $(sort $(wildcard tb/*.sv tb/models/*.v))
+RELEASE_DESIGN := $(RELEASE_SOURCE)/drx_top.json
+TOP_BASE_RTL := rtl/top/drx_top_pkg.sv rtl/tile/drx_tile_pkg.sv \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) $(sort $(wildcard rtl/common/*.sv))
+release_copy = $(patsubst rtl/%,$(RELEASE_SOURCE)/rtl/%,$(patsubst tb/%,$(RELEASE_SOURCE)/tb/%,$(1)))
+
+.PHONY: release-design
+$(RELEASE_SOURCE)/rtl.sum: FORCE
+	@for patch in $(RELEASE_PATCH); do test -f $$patch || { echo "no patch $$patch"; exit 1; }; done
+	$(call stamp,$@,$(sort $(wildcard rtl/*/*.sv)) $(RELEASE_BENCH_FILES) $(RELEASE_PATCH),$(RELEASE_PATCH))
+
+$(call release_copy,$(sort $(wildcard rtl/*/*.sv)) $(RELEASE_BENCH_FILES)) &: $(RELEASE_SOURCE)/rtl.sum
+	@rm -rf $(RELEASE_SOURCE)/rtl $(RELEASE_SOURCE)/tb
+	@cp -r rtl $(RELEASE_SOURCE)/rtl
+	@cp -r tb $(RELEASE_SOURCE)/tb
+	@for patch in $(RELEASE_PATCH); do echo "applying $$patch to the copy of rtl/ and tb/ in $(RELEASE_SOURCE)"; \
+	  patch -p1 -s -d $(RELEASE_SOURCE) < $$patch || exit 1; done
+	@touch $(call release_copy,$(sort $(wildcard rtl/*/*.sv)) $(RELEASE_BENCH_FILES))
+
+# The release's design names the copy's RTL and bench, so that sign-off
+# tests the changes with the bench that the patches changed.
+define RELEASE_DESIGN_SCRIPT
+import json, sys
+source, folder, target = sys.argv[1:]
+design = json.load(open(source))
+def copy(path):
+    return f"{folder}/{path}" if path.startswith(("rtl/", "tb/")) else path
+design["files"] = [copy(path) for path in design["files"]]
+design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]
+json.dump(design, open(target, "w"), indent=2)
+endef
+export RELEASE_DESIGN_SCRIPT
+
+$(RELEASE_DESIGN): designs/drx_top.json $(call release_copy,$(TOP_BASE_RTL) $(RELEASE_BENCH_FILES))
+	@python3 -c "$$RELEASE_DESIGN_SCRIPT" designs/drx_top.json $(RELEASE_SOURCE) $@
+	@echo "design of the release in $@"
+
+release-design: $(RELEASE_DESIGN)
+
+# ---------------------------------------------------------------------------
 # drx_top, whose stages use the same rules
 
 include $(wildcard flow/top/top.mk)
 
-# Release 1.3 is release 1.2's base with one functional change of the top
-# made in metal alone. The block's checks, views and hand-off read the
-# changed top, and RELEASE_PATCH= takes them back to the base.
-RELEASE_PATCH ?= eco/status_loss.patch
-ECO_PATCH ?= $(RELEASE_PATCH)
-
-# metal-only ECO on the finished levels, and its trials
-include tools/eco.mk
-
 # the top that the block's checks, views and hand-off read
-ifneq ($(RELEASE_PATCH),)
-FINAL_TOP := $(ECO_TOP)
-FINAL_TOP_NAME := drx_top_eco
-FINAL_TOP_RTL := $(ECO_TOP_RTL)
-FINAL_TOP_DESIGN := $(ECO_TOP_DESIGN)
-FINAL_TOP_DONE := $(ECO_TOP)/reports/eco_check.txt
-else
 FINAL_TOP := $(TOP)
 FINAL_TOP_NAME := drx_top
 FINAL_TOP_RTL := $(TOP_RTL)
-FINAL_TOP_DESIGN := designs/drx_top.json
+FINAL_TOP_DESIGN := $(if $(RELEASE_PATCH),$(RELEASE_DESIGN),designs/drx_top.json)
 FINAL_TOP_DONE := $(TOP)/11_eco.done
-endif
 FINAL_TOP_SIGNOFF := $(BUILD)/signoff/$(FINAL_TOP_NAME)
 
 # ---------------------------------------------------------------------------
@@ -207,8 +239,7 @@ $(SPARES)/drx_top_spares.tsv: $(TOP)/11_eco.done checks/spares.py checks/layout_
 	@mkdir -p $(SPARES)
 	python3 checks/spares.py top $(TOP)/final.def --lef $(TILE_LEF) --map $@ --revision $(SPARES)/drx_top_revision.tsv
 
-# Another top layout, such as a metal-only ECO's (build/eco/drx_top/final.def),
-# is checked on every call, and its maps in $(SPARES)/eco are kept when it
+# Another top layout is checked on every call, and its maps in $(SPARES)/eco are kept when it
 # fails, so that the used cells can be read there.
 SPARES_TOP_DEF ?= $(FINAL_TOP)/final.def
 SPARES_TOP_MAP := $(if $(filter $(TOP)/final.def,$(SPARES_TOP_DEF)),$(SPARES)/drx_top_spares.tsv,$(SPARES)/eco/drx_top_spares.tsv)

@@ -1,12 +1,12 @@
 # Continuous integration: the checks that run on every landing
 
-.PHONY: ci ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv ci-eco
+.PHONY: ci ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv ci-unit
 
 SIGNOFF ?= signoff
 CI_JOBS ?= 8
 CI_OUT := $(BUILD)/signoff
 
-ci: ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv ci-eco
+ci: ci-model ci-checks ci-function ci-flow ci-gate ci-early ci-floorplan ci-equiv ci-unit
 	@echo "ci: 9 passed, 0 failed"
 
 # model self-checks and the vectors it wrote
@@ -21,13 +21,14 @@ ci-checks:
 	python3 checks/test_power_breakdown.py
 	$(MAKE) check-spares-bad
 	$(MAKE) correlation-bad
-	$(MAKE) eco-layers-bad
 	$(MAKE) bench-revision
 	$(MAKE) reset-x
 
-# lock, design, bench, coverage and mutants at both levels
+# lock, design, bench, coverage and mutants at both levels, the top on the
+# release's copy of the RTL and bench
 CI_FUNCTION := lock,design,bench,coverage,mutants
 ci-function:
+	$(MAKE) release-design
 	$(SIGNOFF) run signoff/drx_tile.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/ci_tile_function
 	$(SIGNOFF) run signoff/drx_top.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/ci_top_function
 
@@ -49,20 +50,16 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/drx_tile.toml -j $(CI_JOBS) --early $(BUILD)/drx_tile/6_detail.def --out $(CI_OUT)/ci_tile_early
 	$(SIGNOFF) run signoff/drx_top.toml -j $(CI_JOBS) --early $(BUILD)/drx_top/6_detail.def --out $(CI_OUT)/ci_top_early
 
-# Floorplan and scan targets on the placed databases. The flow builds the
-# base alone here, so the checks read the base top.
+# floorplan and scan targets on the placed databases
 ci-floorplan: ci-flow
 	python3 checks/floorplan.py tile $(BUILD)/drx_tile
 	python3 checks/floorplan.py top $(BUILD)/drx_top
-	$(MAKE) check-spares-tile check-spares-top RELEASE_PATCH=
+	$(MAKE) check-spares-tile check-spares-top
 
 # the flow's last netlist against the RTL
 ci-equiv: ci-flow
-	$(MAKE) equiv-tile equiv-top RELEASE_PATCH=
+	$(MAKE) equiv-tile equiv-top
 
-# The metal-only ECO stage refuses a change that rewiring cannot make. The
-# release's change runs its patched bench on its patched RTL, and the loss
-# flag is tested with LOST saturated, which that bench cannot reach.
-ci-eco: ci-flow
-	$(MAKE) eco-bad-tile
-	$(MAKE) eco-bench-top bench-loss-flag-bad bench-loss-flag
+# the loss flag with LOST saturated, which the top's bench cannot reach
+ci-unit:
+	$(MAKE) bench-loss-flag-bad bench-loss-flag

@@ -10,8 +10,7 @@ HANDOFF_THREADS ?= 4
 
 # The block's views are written like the tile's, each corner in a session of
 # its own from the constraints without driving cells. The tiles enter them
-# through the views that the top was laid out with. They are views of the
-# final top, which carries the release's metal-only change.
+# through the views that the top was laid out with.
 BLOCK_VIEWS := $(FINAL_TOP)/views
 BLOCK_VIEW_SDC := $(BLOCK_VIEWS)/drx_top_views.sdc
 BLOCK_LEF := $(BLOCK_VIEWS)/drx_top.lef
@@ -161,13 +160,13 @@ $(eval $(call handoff_file,drx_tile,drx_tile_power.tsv,$(POWER_BREAKDOWN)/drx_ti
 $(eval $(call handoff_file,drx_top,drx_top_power.tsv,$(POWER_BREAKDOWN)/drx_top_power.tsv,$(POWER_BREAKDOWN)/drx_top_power.tsv))
 
 # ---------------------------------------------------------------------------
-# the base of a metal-only change
+# the tile and the block's abstract against release 1.2
 
-# Release 1.2's final layouts, netlists and abstracts, whose digests the base
-# of a metal-only change must give again. The GDS files are left out, since
-# their writer stamps them with the time. The base's block abstract is not
-# written in a release run of the change, and the changed top's abstract is
-# held to it instead.
+# Release 1.2's final layouts, netlists and abstracts. The tile of release
+# 1.3 is release 1.2's, so its final layout, netlist and abstract must give
+# the same digests. The GDS files are left out, since their writer stamps
+# them with the time. The top is laid out anew, and only its abstract is
+# held to release 1.2's, since the pins and the outline stay.
 BASE_RELEASE := 1.2
 BASE_DIGESTS := eco/release-$(BASE_RELEASE)-base.sha256
 BASE_FILES := drx_tile/final.def drx_tile/final.v drx_tile/views/drx_tile.lef drx_top/final.def drx_top/final.v \
@@ -175,11 +174,11 @@ BASE_FILES := drx_tile/final.def drx_tile/final.v drx_tile/views/drx_tile.lef dr
 .PHONY: check-base base-digests
 
 check-base:
-	@echo "the base against release $(BASE_RELEASE)'s digests in $(BASE_DIGESTS)"
-	@grep -v '^#' $(BASE_DIGESTS) | grep -v ' drx_top/views/' > $(BUILD)/base.sha256
-	@test -s $(BUILD)/base.sha256 || { echo "FAIL  no digests in $(BASE_DIGESTS)"; exit 1; }
-	@cd $(BUILD) && sha256sum -c base.sha256 && echo "PASS  the base equals release $(BASE_RELEASE)'s build" \
-	  || { echo "FAIL  the base differs from release $(BASE_RELEASE)'s build"; exit 1; }
+	@echo "the tile against release $(BASE_RELEASE)'s digests in $(BASE_DIGESTS)"
+	@grep -v '^#' $(BASE_DIGESTS) | grep ' drx_tile/' > $(BUILD)/base.sha256
+	@test -s $(BUILD)/base.sha256 || { echo "FAIL  no digests of the tile in $(BASE_DIGESTS)"; exit 1; }
+	@cd $(BUILD) && sha256sum -c base.sha256 && echo "PASS  the tile equals release $(BASE_RELEASE)'s build" \
+	  || { echo "FAIL  the tile differs from release $(BASE_RELEASE)'s build"; exit 1; }
 
 # Write the digests of the build as it stands, for the release that it holds.
 base-digests:
@@ -189,31 +188,23 @@ base-digests:
 	@mv $(BASE_DIGESTS).new $(BASE_DIGESTS)
 	@cat $(BASE_DIGESTS)
 
-# The changed top's abstract must equal release 1.2's, since the change
-# keeps the pins and the outline.
-ifneq ($(RELEASE_PATCH),)
+# The block's abstract must equal release 1.2's, since the pins and the
+# outline stay.
 $(HANDOFF)/drx_top/lef_check.txt: $(BLOCK_LEF) $(BASE_DIGESTS)
 	@mkdir -p $(dir $@)
 	@expected=$$(grep ' drx_top/views/drx_top.lef$$' $(BASE_DIGESTS) | cut -d' ' -f1); \
 	found=$$(sha256sum < $(BLOCK_LEF) | cut -d' ' -f1); \
 	if [ -z "$$expected" ]; then echo "FAIL  no digest of the block's abstract in $(BASE_DIGESTS)"; exit 1; fi; \
 	if [ "$$expected" != "$$found" ]; then \
-	  echo "FAIL  the changed top's abstract $$found differs from release $(BASE_RELEASE)'s $$expected"; exit 1; fi; \
+	  echo "FAIL  the block's abstract $$found differs from release $(BASE_RELEASE)'s $$expected"; exit 1; fi; \
 	echo "drx_top.lef equals release $(BASE_RELEASE)'s abstract, sha256 $$found" | tee $@
 HANDOFF_FILES_drx_top += $(HANDOFF)/drx_top/lef_check.txt
 
-# what the metal-only change took and changed, and the scan chains' order
+# the scan chains' order
 $(eval $(call handoff_file,drx_top,chains.tsv,$(SCAN_SHIFT_TOP)/order.tsv,$(SCAN_SHIFT_TOP)/chains.tsv))
-$(eval $(call handoff_file,drx_top,eco.txt,$(ECO_TOP)/reports/12_metal_eco.txt,$(FINAL_TOP_DONE)))
-$(eval $(call handoff_file,drx_top,eco_timing.txt,$(ECO_TOP)/reports/eco_timing.txt,$(ECO_TOP)/reports/eco_timing.txt))
 
-$(HANDOFF)/drx_top/layers.txt: $(FINAL_TOP_DONE) flow/eco/layers.py
-	@mkdir -p $(dir $@)
-	python3 flow/eco/layers.py $(TOP)/final.def $(ECO_TOP)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $@
-HANDOFF_FILES_drx_top += $(HANDOFF)/drx_top/layers.txt
-endif
-
-# A layout without nets must stop the list of changed layers.
+# A layout without nets must stop the list of changed layers of a metal-only
+# change.
 .PHONY: eco-layers-bad
 eco-layers-bad:
 	@if python3 flow/eco/layers.py tests/cases/spares/far.def /dev/null > $(BUILD)/eco_layers_bad.log 2>&1; then \
@@ -316,23 +307,13 @@ endef
 # before the hand-off. The hand-off comes after every check, since it takes
 # their reports. It does not need them to pass: a design that is not signed
 # off still hands off its best layout, with the reports that say so.
-# With a metal-only change, the base is built and compared with the
-# release that it must equal, and the change is made and signed off on it.
-# The base top is not signed off again, since its release signed it off.
-ifneq ($(RELEASE_PATCH),)
+# The tile is compared with release 1.2's, whose layout it keeps.
 $(eval $(call signoff_item,drx_tile,,$$(MAKE) finish-tile gds-tile views-tile))
-$(eval $(call signoff_item,drx_top,drx_tile,$$(MAKE) finish-top gds-top))
-$(eval $(call signoff_item,base,drx_top,$$(MAKE) check-base))
-$(eval $(call signoff_item,eco-drx_top,drx_top,$$(MAKE) eco-top eco-design-top views-block))
+$(eval $(call signoff_item,base,drx_tile,$$(MAKE) check-base))
+$(eval $(call signoff_item,drx_top,drx_tile,$$(MAKE) release-design finish-top gds-top views-block))
 $(eval $(call signoff_item,signoff-drx_tile,drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_tile))
-$(eval $(call signoff_item,signoff-drx_top_eco,eco-drx_top,$$(SIGNOFF) run signoff/drx_top_eco.toml -D build=$$(BUILD) -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_top_eco))
-else
-$(eval $(call signoff_item,drx_tile,,$$(MAKE) finish-tile gds-tile views-tile))
-$(eval $(call signoff_item,drx_top,drx_tile,$$(MAKE) finish-top gds-top views-block))
-$(eval $(call signoff_item,signoff-drx_tile,drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_tile))
-$(eval $(call signoff_item,signoff-drx_top,drx_top,$$(SIGNOFF) run signoff/drx_top.toml -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_top))
-endif
-FINAL_TOP_ITEM := $(if $(RELEASE_PATCH),eco-drx_top,drx_top)
+$(eval $(call signoff_item,signoff-drx_top,drx_top,$$(SIGNOFF) run signoff/drx_top.toml -D build=$$(BUILD) -j $$(SIGNOFF_JOBS)$$(SIGNOFF_RECORD_OPTION) --out $$(BUILD)/signoff/drx_top))
+FINAL_TOP_ITEM := drx_top
 $(eval $(call signoff_item,check-floorplan,$(FINAL_TOP_ITEM),$$(MAKE) check-floorplan))
 $(eval $(call signoff_item,check-spares,$(FINAL_TOP_ITEM),$$(MAKE) check-spares))
 $(eval $(call signoff_item,reset-x,,$$(MAKE) reset-x))
@@ -357,11 +338,7 @@ $(eval $(call signoff_item,handoff,$(FINAL_TOP_ITEM),$$(MAKE) handoff))
 # and follow a level's whole run only where that passed.
 ifeq ($(SIGNOFF_RELEASE),1)
 $(eval $(call signoff_item,release-drx_tile,signoff-drx_tile,$$(SIGNOFF) run signoff/drx_tile.toml --release -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_tile.release))
-ifneq ($(RELEASE_PATCH),)
-$(eval $(call signoff_item,release-drx_top_eco,signoff-drx_top_eco,$$(SIGNOFF) run signoff/drx_top_eco.toml -D build=$$(BUILD) --release -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_top_eco.release))
-else
-$(eval $(call signoff_item,release-drx_top,signoff-drx_top,$$(SIGNOFF) run signoff/drx_top.toml --release -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_top.release))
-endif
+$(eval $(call signoff_item,release-drx_top,signoff-drx_top,$$(SIGNOFF) run signoff/drx_top.toml -D build=$$(BUILD) --release -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff/drx_top.release))
 endif
 
 # Start from no build of either level, unless SIGNOFF_CLEAN=0 lets the
@@ -375,7 +352,7 @@ endef
 signoff:
 	@echo "sign-off of drx_tile and $(FINAL_TOP_NAME), results in $(SIGNOFF_RESULTS)"
 	rm -rf $(SIGNOFF_RESULTS)
-	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(TILE) $(TOP) $(BUILD)/eco $(HANDOFF) $(CHECKS) $(SPARES) $(INTEGRATION) $(VIEWS_CHECK) $(EQUIV) $(CORRELATION))
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(TILE) $(TOP) $(BUILD)/eco $(RELEASE_SOURCE) $(HANDOFF) $(CHECKS) $(SPARES) $(INTEGRATION) $(VIEWS_CHECK) $(EQUIV) $(CORRELATION))
 	@mkdir -p $(SIGNOFF_RESULTS)
 	@{ git rev-parse --short HEAD 2>/dev/null || echo unknown; } > $(SIGNOFF_RESULTS)/commit
 	@if [ -n "$$(git --no-optional-locks status --porcelain --untracked-files=no 2>/dev/null)" ]; then echo "with local changes" >> $(SIGNOFF_RESULTS)/commit; fi

@@ -1,15 +1,19 @@
 # drx_top sign-off configuration
 include = "signoff/drx_top.limits.toml"
-design = "designs/drx_top.json"
+design = "$build/release/drx_top.json"
 patience = 3
 
 # aclk is clk divided by two at a clock gate, so both share edges
 related_clocks = [["clk", "aclk"]]
 
+# the build folder, which holds the release's copy of the RTL and bench
+[vars]
+build = "build"
+
 [files]
-synth = "build/drx_top/1_synth.v"
-def = "build/drx_top/final.def"
-gds = "build/drx_top/final.gds"
+synth = "$build/drx_top/1_synth.v"
+def = "$build/drx_top/final.def"
+gds = "$build/drx_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -45,9 +49,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "drx_tile"
-lef = "build/drx_tile/views/drx_tile.lef"
-gds = "build/drx_tile/final.gds"
-lib = { slow = "build/drx_tile/views/drx_tile_ss.lib", typical = "build/drx_tile/views/drx_tile_tt.lib", fast = "build/drx_tile/views/drx_tile_ff.lib" }
+lef = "$build/drx_tile/views/drx_tile.lef"
+gds = "$build/drx_tile/final.gds"
+lib = { slow = "$build/drx_tile/views/drx_tile_ss.lib", typical = "$build/drx_tile/views/drx_tile_tt.lib", fast = "$build/drx_tile/views/drx_tile_ff.lib" }
 
 # the raw resets reach only their two-stage synchronizers
 [[crossing]]
@@ -62,15 +66,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
 
-# release 1.1 power on the sustained workload, with each tile at its own
-# run's figure, 14% below release 1.0
+# release 1.1's power on the sustained workload, with each tile at its own
+# run's figure, 14% below release 1.0, which release 1.3 keeps
 [[goal]]
 figure = "power_mw"
 max = 330
 
-# The identification register with this release's metal revision, which
-# the bench of the specification reads as a whole word only.
+# The identification register with release 1.3's revision, which the bench
+# of the specification reads as a whole word only.
 [[extra_bench]]
 top = "drx_revision_tb"
 files = ["tests/bench/drx_revision_tb.sv"]
-plusargs = ["+revision=1"]
+plusargs = ["+revision=2"]

@@ -14,8 +14,8 @@ $(TOP)/%: THREADS = $(TOP_THREADS)
 
 TOP_VT := L
 TOP_SDC := constraints/drx_top_func.sdc
-TOP_RTL := rtl/top/drx_top_pkg.sv rtl/tile/drx_tile_pkg.sv \
-  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) $(sort $(wildcard rtl/common/*.sv))
+# the release's copy of the RTL, or release 1.2's RTL where RELEASE_PATCH is empty
+TOP_RTL := $(if $(RELEASE_PATCH),$(call release_copy,$(TOP_BASE_RTL)),$(TOP_BASE_RTL))
 
 # SRAM views from the kit
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -67,7 +67,7 @@ $(TOP)/%.odb: export TOP_MACRO_LIBS := $(TOP_MACRO_LIBS)
 
 # synthesis with the tiles and SRAMs as macros
 $(eval $(call synthesis,$(TOP),drx_top,$(TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_MACRO_LIBS)))
-$(TOP)/1_synth.sum: $(TOP_MACRO_LIBS)
+$(TOP)/1_synth.sum: $(TOP_MACRO_LIBS) $(TOP_RTL)
 
 # floorplan, power grid, scan, placement
 $(eval $(call layout_stage,$(TOP),flow/top,2_floorplan,1_synth.v,$(TOP_SCRIPTS),$(TOP_SDC),$(TOP_VT)))
