@@ -185,11 +185,10 @@ formal-tile-sum-slots-bad:
 	@$(call formal_task,tile_sum_slots,no_restart,FAIL)
 
 # ---------------------------------------------------------------------------
-# loss flag of release 1.3 with LOST saturated, on the ECO's patched copy
+# loss flag of release 1.3 with LOST saturated, on the release's copy
 
 .PHONY: bench-loss-flag bench-loss-flag-bad bench-loss-flag-copy
 
-LOSS_FLAG_PATCH := $(RELEASE_PATCH)
 LOSS_FLAG_BENCH := $(BENCH)/loss_flag
 LOSS_FLAG_THREADS := 2
 LOSS_FLAG_TESTS := tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v tests/models/tie_cells.v \
@@ -198,11 +197,12 @@ LOSS_FLAG_TESTS := tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v test
 # The patched design with the behavioural tile in place of drx_tile, so that
 # instants are lost in the real sample buffers and admission.
 bench-loss-flag-copy:
-	@$(MAKE) --no-print-directory eco-design-top ECO_PATCH=$(LOSS_FLAG_PATCH)
+	@test -n "$(RELEASE_PATCH)" || { echo "FAIL  the loss flag bench needs the release's patches"; exit 1; }
+	@$(MAKE) --no-print-directory release-design
 	@mkdir -p $(LOSS_FLAG_BENCH)
 	@python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
 	  print("\n".join(f for f in files if "/rtl/tile/" not in f or f.endswith("/drx_tile_pkg.sv")))' \
-	  $(ECO_TOP_DESIGN) > $(LOSS_FLAG_BENCH)/files.f
+	  $(RELEASE_DESIGN) > $(LOSS_FLAG_BENCH)/files.f
 	@printf '%s\n' $(LOSS_FLAG_TESTS) >> $(LOSS_FLAG_BENCH)/files.f
 
 # loss_flag_run FOLDER: build the bench from FOLDER/files.f and run it from a
@@ -219,8 +219,8 @@ loss_flag_run = echo "loss flag bench: building in Verilator, log in $(1)/build.
 bench-loss-flag: bench-loss-flag-copy
 	@$(call loss_flag_run,$(LOSS_FLAG_BENCH)); \
 	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(LOSS_FLAG_BENCH)/run.log | tail -n 1)" != "loss flag: PASS" ]; then \
-	  echo "FAIL  loss flag bench on $(LOSS_FLAG_PATCH)"; exit 1; fi
-	@echo "PASS  loss flag bench on $(LOSS_FLAG_PATCH)"
+	  echo "FAIL  loss flag bench on $(RELEASE_PATCH)"; exit 1; fi
+	@echo "PASS  loss flag bench on $(RELEASE_PATCH)"
 
 # A flag that only a loss counted by LOST sets must fail the saturated case
 # alone.
@@ -229,10 +229,10 @@ LOSS_FLAG_BAD := $(LOSS_FLAG_BENCH)/bad
 bench-loss-flag-bad: bench-loss-flag-copy
 	@mkdir -p $(LOSS_FLAG_BAD)
 	@sed "s/^    else if (instant_lost)$$/    else if (instant_lost \&\& lost_count != 32'hFFFF_FFFF)/" \
-	  $(ECO_TOP)/rtl/top/drx_regs.sv > $(LOSS_FLAG_BAD)/drx_regs.sv
-	@if [ "$$(diff $(ECO_TOP)/rtl/top/drx_regs.sv $(LOSS_FLAG_BAD)/drx_regs.sv | grep -c '^>')" != 1 ]; then \
+	  $(RELEASE_SOURCE)/rtl/top/drx_regs.sv > $(LOSS_FLAG_BAD)/drx_regs.sv
+	@if [ "$$(diff $(RELEASE_SOURCE)/rtl/top/drx_regs.sv $(LOSS_FLAG_BAD)/drx_regs.sv | grep -c '^>')" != 1 ]; then \
 	  echo "FAIL  no flag set by instant_lost found to change in drx_regs"; exit 1; fi
-	@sed 's|^$(ECO_TOP)/rtl/top/drx_regs.sv$$|$(LOSS_FLAG_BAD)/drx_regs.sv|' $(LOSS_FLAG_BENCH)/files.f \
+	@sed 's|^$(RELEASE_SOURCE)/rtl/top/drx_regs.sv$$|$(LOSS_FLAG_BAD)/drx_regs.sv|' $(LOSS_FLAG_BENCH)/files.f \
 	  > $(LOSS_FLAG_BAD)/files.f
 	@grep -qx '$(LOSS_FLAG_BAD)/drx_regs.sv' $(LOSS_FLAG_BAD)/files.f || \
 	  { echo "FAIL  drx_regs not in the patched design's file list"; exit 1; }

@@ -20,11 +20,8 @@ check-floorplan-cases:
 check-floorplan-tile: $(BUILD)/drx_tile/6_detail.odb
 	python3 checks/floorplan.py tile $(BUILD)/drx_tile
 
-# A metal-only change keeps the base's placement, and its final layout
-# stands in for the placed design, so that its chains are checked.
-check-floorplan-top: $(BUILD)/drx_top/6_detail.odb $(if $(RELEASE_PATCH),$(FINAL_TOP_DONE))
-	python3 checks/floorplan.py top $(BUILD)/drx_top $(if $(TILE_LEF),--lef $(TILE_LEF)) \
-	  $(if $(RELEASE_PATCH),--placed-def $(ECO_TOP)/final.def)
+check-floorplan-top: $(BUILD)/drx_top/6_detail.odb
+	python3 checks/floorplan.py top $(BUILD)/drx_top $(if $(TILE_LEF),--lef $(TILE_LEF))
 
 # ---------------------------------------------------------------------------
 # four-state reset of the RTL in the simulator
@@ -36,8 +33,8 @@ RESET_X_BASE_RTL = $(sort $(wildcard rtl/common/*.sv)) rtl/tile/drx_tile_pkg.sv 
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv))) rtl/top/drx_top_pkg.sv \
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 
-# the final top's RTL, which is the patched copy for a metal-only change
-RESET_X_RTL = $(if $(RELEASE_PATCH),$(patsubst rtl/%,$(ECO_TOP)/rtl/%,$(RESET_X_BASE_RTL)),$(RESET_X_BASE_RTL))
+# the release's copy of the RTL
+RESET_X_RTL = $(if $(RELEASE_PATCH),$(call release_copy,$(RESET_X_BASE_RTL)),$(RESET_X_BASE_RTL))
 RESET_X_SIM = timeout 600 $(POPPY) sim --timescale 1ps/1ps --threads $(CHECK_THREADS) \
   --build-threads $(CHECK_THREADS) --top reset_x_tb --seed 1
 

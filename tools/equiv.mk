@@ -27,19 +27,6 @@ endef
 equiv-tile:
 	$(call equiv_level,drx_tile,$(TILE),$(TILE_RTL),$(TILE_SDC),$(TILE_VT),,clk)
 
-# The top, with the tiles and SRAMs as boxes compared at their pins. A top
-# with a metal-only change is proved in two steps. The checker proves the
-# change's synthesized netlist equal to the patched RTL, and the ECO stage
-# has proved the changed layout's netlist equal to that netlist, register by
-# register. On the changed layout's own netlist the checker gave no answer
-# within its budget.
-ifneq ($(RELEASE_PATCH),)
-equiv-top:
-	@grep -q '^PASS' $(ECO_TOP)/reports/eco_check.txt 2>/dev/null || \
-	  { echo "FAIL  no proof of the ECO's netlist against the new netlist in $(ECO_TOP)/reports/eco_check.txt"; exit 1; }
-	@sed 's/^PASS  /drx_top: by the ECO stage, /' $(ECO_TOP)/reports/eco_check.txt
-	$(call equiv_level,drx_top,$(ECO_TOP),$(ECO_TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_MACRO_LIBS),clk,EQUIV_VERILOG=$(ECO_TOP)/1_synth.v EQUIV_LEFS='$(TOP_LEFS)')
-else
+# the top, with the tiles and SRAMs as boxes compared at their pins
 equiv-top:
 	$(call equiv_level,drx_top,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_MACRO_LIBS),clk)
-endif
