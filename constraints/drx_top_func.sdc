@@ -84,10 +84,15 @@ set_output_delay {*}$core -min 0 $scan_outputs
 set_false_path -setup -to $scan_outputs
 
 # With both test pins free in the layout flow, their setup is left untimed
-# at the core clock, since they stay low in functional operation and the
-# shift mode times them at its own clock. Their hold stays timed.
+# at the core clock: both stay low in functional operation, test_mode is held
+# through a test, and the shift mode times the paths from scan_en at its own
+# clock. Their hold stays timed. The block's timing views set scan_en_arc,
+# so that they keep the setup arc of scan_en that the chip times in shift.
 if {[info exists ::scan_free] && $::scan_free} {
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports test_mode]
+  if {![info exists ::scan_en_arc] || !$::scan_en_arc} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # Both resets are asynchronous and enter a two-stage synchronizer of their

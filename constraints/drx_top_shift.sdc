@@ -3,11 +3,11 @@
 set period 10000
 create_clock -name clk -period $period [get_ports clk]
 
-# Hold the block in shift. test_mode opens the divider's clock gate and
-# every clock gate of the lanes, and scan_en selects the scan inputs of all
-# flops, so only the chains are timed.
+# Hold the block in test. test_mode opens the divider's clock gate and every
+# clock gate of the lanes. scan_en is left free, so that both shift and
+# capture cycles are timed, with the paths from the scan_en port to every
+# tile's scan enable and every scan flop of the top.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # With test_mode high the divider's gate passes every clk pulse, so the
 # AXI4-Lite flops shift on a copy of clk generated on the gate's output.
@@ -39,9 +39,10 @@ set outside [at_mean_arrival clk]
 # keeps 40% of the shift period.
 set port_budget [expr {0.4 * $period}]
 
-# scan chains, south edge for the tiles and north edge for the top
-set_input_delay {*}$outside -max $port_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# scan chains, south edge for the tiles and north edge for the top, and the
+# scan enable
+set_input_delay {*}$outside -max $port_budget [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

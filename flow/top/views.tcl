@@ -14,10 +14,12 @@ foreach lib $::env(VIEW_MACRO_LIBS) {
 }
 read_db $build/final.odb
 
-# Leave the scan pins free, so that the view keeps the shift arcs that the
+# Leave the scan pins free, so that the view keeps the shift arcs, the setup
+# arc of scan_en among them, that the
 # chip times in both modes. The constraints come without driving cells,
 # whose delay would otherwise enter every arc of the view.
 set ::clock_tree_built 1
+set ::scan_en_arc 1
 read_constraints
 read_spef $build/final.spef
 report_clock_latency -clock clk -digits 1
