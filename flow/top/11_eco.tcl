@@ -104,8 +104,20 @@ if {$limits > 0} {
 if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+# Keep the input ports' buffers in hold repair. A delay cell in place of
+# one drives the wire from the pin slowly: on one layout it took seq_tag[1]
+# from more than +20 ps to -6.3 ps of setup at SS.
 if {$hold < $hold_margin} {
+  set port_buffers {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [all_inputs]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend port_buffers $cell
+    }
+  }
+  set_dont_touch $port_buffers
   repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
+  unset_dont_touch $port_buffers
 }
 rebuffer_bare_inputs
 detailed_placement
