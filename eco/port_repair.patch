@@ -1,37 +1,15 @@
-diff -ru a/rtl/common/drx_reset_sync.sv b/rtl/common/drx_reset_sync.sv
---- a/rtl/common/drx_reset_sync.sv
-+++ b/rtl/common/drx_reset_sync.sv
-@@ -2,7 +2,9 @@
- module drx_reset_sync (
-   input  logic clk,
-   input  logic rst_n,
--  output logic rst_n_sync
-+  output logic rst_n_sync,
-+  // the first stage, for a second stage at a clock that shares clk's edges
-+  output logic rst_n_first
- );
- 
-   logic first_stage;
-@@ -12,4 +14,6 @@
-     rst_n_sync <= first_stage;
-   end
- 
-+  assign rst_n_first = first_stage;
-+
- endmodule
 diff -ru a/rtl/top/drx_axi_slave.sv b/rtl/top/drx_axi_slave.sv
 --- a/rtl/top/drx_axi_slave.sv
 +++ b/rtl/top/drx_axi_slave.sv
-@@ -25,6 +25,8 @@
+@@ -25,6 +25,7 @@
  
    // core side, registers of the clk domain
    input  logic        core_ready,
-+  // first stage of the core reset synchronizer, a clk register
-+  input  logic        core_rst_first_n,
++  input  logic        core_rst_n,
    input  logic        write_busy,
    input  logic        write_done,
    input  logic        write_error,
-@@ -62,15 +64,34 @@
+@@ -62,15 +63,33 @@
    logic [1:0]  bresp_next;
    logic        address_held_next;
    logic        data_held_next;
@@ -43,30 +21,29 @@ diff -ru a/rtl/top/drx_axi_slave.sv b/rtl/top/drx_axi_slave.sv
    state_t      read_state;
    state_t      read_state_next;
 +  logic        arready_open;
-+  logic        core_rst_n;
++  logic        core_open;
    logic        read_taken;
    logic        read_request_next;
    logic        rvalid_next;
    logic [1:0]  rresp_next;
    logic [31:0] rdata_next;
  
-+  // The readies are registered at aclk and closed by the core reset, taken
-+  // from the synchronizer's first stage by a second stage at aclk, so that
-+  // no transfer is taken once the core is in reset. The ready of a write's
-+  // second half stays open, so that a write of which one half is held is
-+  // taken whole and refused.
++  // Close the readies at the first aclk edge after the synchronized core
++  // reset falls, ahead of the reset of the register block behind them. The
++  // ready of a write's second half stays open, so that a write of which one
++  // half is held is taken whole and refused.
 +  always_ff @(posedge aclk) begin
-+    core_rst_n <= core_rst_first_n;
++    core_open <= core_rst_n;
 +  end
 +
-+  assign axi_awready = awready_open & (core_rst_n | data_held);
-+  assign axi_wready = wready_open & (core_rst_n | address_held);
-+  assign axi_arready = arready_open & core_rst_n;
++  assign axi_awready = awready_open & (core_open | data_held);
++  assign axi_wready = wready_open & (core_open | address_held);
++  assign axi_arready = arready_open & core_open;
 +
    // write handshakes
    assign address_taken = axi_awvalid & axi_awready;
    assign data_taken = axi_wvalid & axi_wready;
-@@ -82,6 +103,10 @@
+@@ -82,6 +101,10 @@
    // request of an earlier slave reset in hand.
    assign write_new = core_ready & ~write_busy;
  
@@ -77,7 +54,7 @@ diff -ru a/rtl/top/drx_axi_slave.sv b/rtl/top/drx_axi_slave.sv
    // next write state
    always_comb begin
      write_state_next = write_state;
-@@ -94,7 +119,7 @@
+@@ -94,7 +117,7 @@
      case (write_state)
        IDLE: begin
          if (address_have && data_have) begin
@@ -86,7 +63,7 @@ diff -ru a/rtl/top/drx_axi_slave.sv b/rtl/top/drx_axi_slave.sv
              write_state_next = RESPOND;
              bvalid_next = 1'b1;
              bresp_next = RESP_SLVERR;
-@@ -134,8 +159,9 @@
+@@ -134,8 +157,9 @@
        write_state <= IDLE;
        address_held <= 1'b0;
        data_held <= 1'b0;
@@ -98,7 +75,7 @@ diff -ru a/rtl/top/drx_axi_slave.sv b/rtl/top/drx_axi_slave.sv
        axi_bvalid <= 1'b0;
        axi_bresp <= RESP_OKAY;
        write_request <= 1'b0;
-@@ -143,8 +169,9 @@
+@@ -143,8 +167,9 @@
        write_state <= write_state_next;
        address_held <= address_held_next;
        data_held <= data_held_next;
@@ -110,7 +87,7 @@ diff -ru a/rtl/top/drx_axi_slave.sv b/rtl/top/drx_axi_slave.sv
        axi_bvalid <= bvalid_next;
        axi_bresp <= bresp_next;
        write_request <= write_request_next;
-@@ -213,13 +240,13 @@
+@@ -213,13 +238,13 @@
    always_ff @(posedge aclk) begin
      if (!rst_n) begin
        read_state <= IDLE;
@@ -168,33 +145,7 @@ diff -ru a/rtl/top/drx_seq_timing.sv b/rtl/top/drx_seq_timing.sv
 diff -ru a/rtl/top/drx_top.sv b/rtl/top/drx_top.sv
 --- a/rtl/top/drx_top.sv
 +++ b/rtl/top/drx_top.sv
-@@ -70,6 +70,7 @@
-   logic [READY_DELAY-1:0]             ready_delay;
-   logic                               core_ready_centre;
-   logic                               core_ready;
-+  logic                               core_rst_first_n;
- 
-   // slave and registers
-   logic                               write_request;
-@@ -163,13 +164,15 @@
-   drx_reset_sync u_core_reset_sync (
-     .clk        (clk),
-     .rst_n      (rst_n),
--    .rst_n_sync (core_rst_n)
-+    .rst_n_sync (core_rst_n),
-+    .rst_n_first (core_rst_first_n)
-   );
- 
-   drx_reset_sync u_axi_reset_sync (
-     .clk        (aclk),
-     .rst_n      (arst_n),
--    .rst_n_sync (axi_rst_n)
-+    .rst_n_sync (axi_rst_n),
-+    .rst_n_first ()
-   );
- 
-   // Fan the core reset out through register trees: 1, 4 and 16 registers
-@@ -192,9 +195,10 @@
+@@ -192,9 +192,9 @@
    end
  
    // The slave starts transfers only once the tiles' own reset trees have
@@ -203,16 +154,15 @@ diff -ru a/rtl/top/drx_top.sv b/rtl/top/drx_top.sv
 -  // wire to the slave carries no logic.
 +  // let go. The ready level is registered at the centre and again at the
 +  // west end, so that the long wire to the slave carries no logic. The
-+  // slave closes its readies by a second stage of its own on the core reset
-+  // synchronizer's first stage.
++  // slave closes its readies on the synchronized core reset itself.
    always_ff @(posedge clk) begin
      if (!core_rst_n)
        ready_delay <= '0;
-@@ -226,6 +230,7 @@
+@@ -226,6 +226,7 @@
      .axi_rdata     (axi_rdata),
      .axi_rresp     (axi_rresp),
      .core_ready    (core_ready),
-+    .core_rst_first_n (core_rst_first_n),
++    .core_rst_n    (core_rst_n),
      .write_busy    (write_busy),
      .write_done    (write_done),
      .write_error   (write_error),

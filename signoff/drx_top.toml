@@ -60,6 +60,14 @@ from = ["rst_n", "arst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each sampled by a reset synchronizer of its own domain"
 
+# With scan_en free in shift mode, capture cycles take the resets through
+# the same synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "arst_n"]
+modes = ["shift"]
+reason = "asynchronous reset inputs, each sampled by a reset synchronizer of its own domain in capture cycles"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
