@@ -276,8 +276,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``arst_n`` the ``aclk`` domain. Both
 are asynchronous, asserted low, and each enters a two-stage synchronizer of
-its own domain, so a reset takes effect 2 to 3 cycles of its clock after it
-falls at the pin and ends 2 to 3 cycles after it rises.
+its own domain. The specification (Resets) gives the cycles at which the
+core reset then reaches the top's registers and the tiles.
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +295,11 @@ falls at the pin and ends 2 to 3 cycles after it rises.
 Run ``clk`` before you assert either reset and keep it running. ``aclk`` and
 ``aclk_out`` come from a divider without a reset, so they run through every
 reset. At power-up, assert both resets together and release them in either
-order. Either reset can also be asserted alone. The slave takes its first
-transfer 8 ``clk`` cycles after the core leaves reset, which is 10 to 11
-``clk`` cycles after ``rst_n`` rises at the pin, and answers a transfer that
-it had accepted when the core entered reset with SLVERR.
+order. Either reset can also be asserted alone. The AXI4-Lite slave stops
+taking new transfers within a few cycles of the fall of ``rst_n`` and starts
+again once the tiles have left reset. The interface specification
+(AXI4-Lite transfers) gives those cycles, and which transfers in flight at
+the fall get SLVERR.
 
 Test
 ----
@@ -464,59 +465,39 @@ register block, a ``TIEHIx1`` and a ``TIELOx1`` a bit, placed side by side.
 The hand-off folder of the block lists them (``revision.tsv``) with the
 cell that drives each bit.
 
-Release 1.3's change
-~~~~~~~~~~~~~~~~~~~~
+Release 1.3
+~~~~~~~~~~~
 
-Release 1.3 adds the loss flag in ``STATUS`` bit 3 and sets the metal
-revision to 0x02 (Loss flag in the interface specification). The figures
-below come from the trial runs on a copy of release 1.2's base
-(``runs/2026-12-25-release-1.3-trials.rst``), until the release run
-replaces them.
+Release 1.3 keeps release 1.2's tile and lays out the top anew from release
+1.2's RTL with two changes, each a patch in ``eco/`` that make applies in
+turn to a copy of ``rtl/`` and ``tb/`` (``build/release``):
 
-.. list-table::
-   :header-rows: 1
+- ``eco/status_loss.patch``: the loss flag in ``STATUS`` bit 3 and the
+  revision 0x02 in ``ID`` (Loss flag in the interface specification)
+- ``eco/port_repair.patch``: the AXI4-Lite slave takes no transfer once
+  the register block behind it takes the core reset, a write of which one
+  half is held across a core reset is refused, and the bank swap's bits
+  change at one edge (AXI4-Lite transfers and Where requests meet in the
+  interface specification)
 
-   * - Figure
-     - Value
-   * - spare cells taken
-     - cluster 36: both inverters, AOI21, OAI21 and the flop; cluster 35:
-       the larger inverter and OAI21; cluster 51: the larger buffer;
-       cluster 46: the smaller buffer
-   * - what the flag takes
-     - 6 gates and a flop, with 2 buffers for the slew of two tapped nets
-   * - left free in the block
-     - 1,096 spare gates and 91 spare flops; every register within 28.3 um
-       of a complete cluster (limit 30 um)
-   * - revision cells
-     - bits 0 and 1 moved to the other tie cell of their pair (0x02)
-   * - scan
-     - the flop on chain ``scan_in[519]``, 377 flops long
-   * - nets with changed pins
-     - 25
-   * - nets rerouted
-     - 663 in sign-off's frozen check; of those the stage saw 534 that the
-       detailed router moved to make way for the new wires
-   * - changed layers
-     - metal and via layers alone; the block's LEF equals release 1.2's
-   * - setup at SS, sign-off
-     - +5.08 ps at ``u_out_gather.fifo_count[4]``, as before;
-       ``u_regs.centre_read_result[12]`` from +5.81 to +5.37 ps
-   * - hold at FF, sign-off
-     - +9.74 ps, against +9.14 ps before
-   * - flat timing at FF
-     - +3.9 ps hold, as before, on a tile's word port into a sample buffer;
-       +5.0 ps setup at SS, against +5.5 ps
-
-The next metal-only change starts from release 1.3's layout and not from
-release 1.2's, with the cells above already taken. The hand-off's spare map
-marks them, and the stage takes only cells whose inputs are all on their
-cluster's tie net and whose outputs are open, so it passes over them.
+The block's pins, outline and abstract stay release 1.2's, and the
+hand-off checks the abstract against release 1.2's digest
+(``lef_check.txt``). The top's spare cells are placed anew with the layout
+and are all free. The same loss flag was also made in metal alone on
+release 1.2's layout, at commit ``685f73a``, and passed sign-off's checks
+there in two partial runs (``runs/2026-12-25-release-1.3-trials.rst``);
+that layout is not the release.
 
 Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only change starts from a signed-off release's commit and its built
-levels, and leaves that release's ``rtl/``, ``tb/`` and flow scripts as they
+The stage that makes such a change is included in the build up to commit
+``685f73a``, whose ``make signoff`` builds release 1.2 and makes the loss
+flag on it in metal. Later commits keep its scripts (``flow/eco/``,
+``flow/*/12_metal_eco.tcl``, ``flow/common/metal_eco.tcl`` and the make
+include of the tools) outside the build, until a change of release 1.3 is
+made in metal. A metal-only change starts from a signed-off release's
+commit and its built levels, and leaves that release's ``rtl/``, ``tb/`` and flow scripts as they
 are, so that make rebuilds the base. Write the change of the RTL and of the
 bench as one patch against ``rtl/`` and ``tb/`` in ``eco/``, with
 ``METAL_REVISION`` in ``rtl/top/drx_top_pkg.sv`` raised by one, and run the

@@ -246,13 +246,15 @@ Register map
 Registers are 32 bits wide. ``WSTRB`` must be all ones. An access that the map
 does not allow (an address outside it, a write to a read-only word, a read of
 a write-only word, a write with any strobe low) gets SLVERR and has no
-effect, and a read then returns 0.
+effect, and a read then returns 0. A write with a strobe low is answered at
+its handshake edge without reaching the core, and every other refused access
+8 cycles after its handshake, as a register access.
 
-The metal revision in bits 7:0 of ``ID`` counts changes made in the metal
-layers alone. It reads 0x01 in release 1.2 and 0x02 in release 1.3, which
-adds the loss flag in ``STATUS`` bit 3 (see Loss flag below). Each bit is
-driven by one of two tie cells, one of each value, placed side by side, so
-that a change moves the bit's wire from one cell to the other.
+The revision in bits 7:0 of ``ID`` counts changes of the top. It reads 0x01
+in release 1.2 and 0x02 in release 1.3, which adds the loss flag in
+``STATUS`` bit 3 (see Loss flag below). Each bit is driven by one of two tie
+cells, one of each value, placed side by side, so that a change made in the
+metal layers alone moves the bit's wire from one cell to the other.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +268,7 @@ that a change moves the bit's wire from one cell to the other.
      - ``ID``
      - read
      - 0x44525801 (1.2), 0x44525802 (1.3)
-     - bits 31:8 block name 0x445258, bits 7:0 metal revision (0x01 in
+     - bits 31:8 block name 0x445258, bits 7:0 revision (0x01 in
        release 1.2, 0x02 in release 1.3)
    * - 0x0004
      - ``STATUS``
@@ -338,10 +340,15 @@ An address whose bits 1:0 are not zero is outside the map. In the
 coefficient window, address bits 10:3 give the word and bit 2 selects the
 high half. ``RATE`` clamps the whole written value to 8 to 64. Writing
 ``BANK`` bit 0 as 0 does nothing, and a swap requested in the cycle of a gate
-apply waits for the next gate. ``STATUS`` bit 0 is set at the gate apply and
-cleared when the gate is seen low or a new rising edge arrives. ``ISSUED``
-counts admitted and lost instants, and both counters change one cycle after
-the instant's issue.
+apply waits for the next gate. ``STATUS`` bit 0 is set at the gate apply's
+``clk`` edge, and a pending swap is made at that same edge, where ``BANK``
+bit 0 and ``STATUS`` bit 2 clear and the active bank (``BANK`` bit 1,
+``STATUS`` bit 1) changes. ``STATUS`` bit 0 is cleared at the ``clk`` edge
+three cycles after the first cycle in which the gate is low at the port. A
+new rising edge clears it likewise, unless its own apply falls on that edge.
+``ISSUED`` counts admitted and lost instants. ``LOST`` and ``ISSUED`` change
+at the ``clk`` edge ``t + 19``, with ``t`` as in the issue rule of the
+specification (Output instants).
 
 Loss flag
 ~~~~~~~~~
@@ -399,21 +406,47 @@ AXI4-Lite transfers
 The slave has one write and one read outstanding. It takes a write's address
 and data in either order or together, and raises ``axi_bvalid`` once the core
 has done the write. It takes the next write address only after the response
-handshake. Reads work alike, with ``axi_rvalid``. At the port a register write or read takes 8
-``clk`` cycles from its handshake to ``axi_bvalid`` or ``axi_rvalid``, and a
-read of an NCO word 16. The core serves requests strictly in arrival order, so a shadow
-write that is held for a strobe delays a later read too.
+handshake. Reads work alike, with ``axi_rvalid``. Below, ``h`` is the
+``clk`` edge at which a transfer is taken, the later of a write's two
+handshakes. At the port a register write or read takes 8 ``clk`` cycles
+from ``h`` to ``axi_bvalid`` or ``axi_rvalid``, and a read of an NCO word
+16. A read of an NCO word takes the tile's word at the ``clk`` edge
+``h + 8``. The core serves requests strictly in arrival order, so a shadow
+write that is held for a strobe delays a later read too. A write response
+means that the write has reached its register or memory word, so a strobe
+that follows a write response at the port copies that write.
 
-Each reset reaches its domain through a two-stage synchronizer, so it takes
-effect two to three cycles of its clock after it falls at the port and ends
-two to three cycles after it rises. The slave takes a new transfer 8 cycles
-after the core leaves reset. A transfer of which one half (address or data)
-was taken when the core entered reset has its other half taken too and is
-answered with SLVERR. After a reset of the slave alone, it takes no new
-transfer until the core has finished the one passed to it before the reset,
-and drops that transfer's answer. A write response means that
-the write has reached its register or memory word, so a strobe that follows a
-write response at the port copies that write.
+``arst_n`` reaches the slave through a two-stage synchronizer of ``aclk``,
+so it takes effect two to three ``aclk`` cycles after it falls at the port
+and ends two to three cycles after it rises. After a reset of the slave
+alone, it takes no new transfer until the core has finished the one passed
+to it before the reset, and drops that transfer's answer.
+
+The core reset reaches the registers in stages (Resets in the
+specification). Let ``rst_n`` be low at the port from cycle ``F`` and high
+again from cycle ``R``. The slave closes its ready outputs at the first
+``aclk`` edge after the synchronizer's output falls, so its last handshake
+can come at edge ``F + 3`` or ``F + 4`` by the phase of ``aclk``, and it
+takes no transfer from edge ``F + 5`` on, where the register block takes
+its reset. Its first
+handshake after the reset can come at the first ``aclk`` edge 11 ``clk``
+cycles or more after the core leaves reset (the synchronizer's output
+rises), 13 to 15 ``clk`` cycles after ``rst_n`` rises at the pin (edge
+``R + 13`` or ``R + 14``).
+
+A transfer in flight whose answer would reach the port at edge ``F + 5`` or
+before is answered as usual. Every other one gets SLVERR at the first
+``aclk`` edge after ``F + 4`` (``F + 5`` or ``F + 6``). The last usual
+answer thus goes to a register access taken at ``F - 3`` and to a read of an
+NCO word taken at ``F - 11``. A ``COEF_HI`` write refused in this way and
+taken at ``F - 2`` or ``F - 1`` has still written its word, because the
+coefficient SRAMs are not reset.
+
+While the core is not ready (in reset, or leaving it), the slave still
+takes the second half of a write of which it holds one half (address or
+data). Such a write is refused with SLVERR at the handshake of its second
+half, also when that half comes after the reset has ended, and no write is
+made.
 
 Where requests meet
 -------------------
@@ -424,13 +457,19 @@ Where requests meet
    * - Case
      - Outcome
    * - a read and a write in flight together
-     - the core serves them in the order in which they reach it; in the same
+     - the core serves them in the order in which they reach it. In the same
        core cycle the write comes first, so a read of the written register
-       returns the new value
+       returns the new value, and the read takes its value two cycles later,
+       at ``h + 6``, and is answered at ``h + 10``
    * - a strobe and a shadow-word write
-     - a write done in the core before the strobe's decode cycle (port cycle
-       plus 3) is copied by it; the core holds later shadow writes for 12
-       cycles, so each goes to the next strobe
+     - a write is done in the core at the ``clk`` edge ``h + 4``, where a read
+       takes its value, unless it waits for a strobe. A shadow write done
+       before the strobe's decode cycle (port cycle plus 3) is copied by it.
+       The core serves no shadow write from port cycle plus 2 to plus 13, so
+       each such write goes to the next strobe
+   * - rising edges of ``seq_strobe`` less than 13 cycles apart
+     - the strobes' windows without shadow writes join, so a shadow write and
+       the requests behind it wait until the strobes stop
    * - a second strobe before the first has switched the words
      - both load the same shadow words; the switch happens once
    * - a gate edge while an instant is in flight in the tiles
@@ -440,10 +479,26 @@ Where requests meet
    * - a gate edge while a coefficient burst is in progress
      - the instant of that burst belongs to the ended readout and is not
        issued
-   * - ``RATE``, ``STEP`` or ``BANK`` written during a readout
-     - the value applies at the next rising edge of the gate
-   * - a coefficient write in the cycle of a bank swap
-     - the word goes to the bank that is standby after the swap
+   * - ``RATE``, ``STEP`` or ``BANK`` written during a readout or near a
+       gate apply
+     - the value applies at the next rising edge of the gate. With ``t_f``
+       the cycle in which coil 0 of the first frame of period 0 is on the
+       pins, the apply is in the core's cycle ``t_f + 17`` and ``STATUS`` bit
+       0 is set at edge ``t_f + 18``. A ``RATE`` or ``BANK`` write counts for
+       this apply if it is taken at ``t_f + 12`` or before, a ``STEP`` write
+       at ``t_f + 13`` or before, and a later one waits for the next gate
+   * - a read of ``STATUS`` or ``BANK`` near a gate apply that swaps the
+       banks
+     - the swap's bits change at edge ``t_f + 18``, with ``STATUS`` bit 0. A
+       read that takes its value at that edge or before shows the swap
+       pending with the old bank, and one from ``t_f + 19`` on the new bank
+       and no request
+   * - a coefficient write near a gate apply that swaps the banks
+     - the coefficient store swaps its banks at the end of the apply cycle.
+       A ``COEF_HI`` write taken at ``t_f + 12`` or before goes to the bank
+       that the swap makes active, and one taken from ``t_f + 13`` on, which
+       reaches the store in the apply cycle or later, to the bank that is
+       standby after the swap
    * - a ``COEF_HI`` write with no ``COEF_LO`` write before it
      - the holding register's present content is used; the holding register
        keeps its value after a commit
@@ -473,9 +528,10 @@ Output stream
 
 The gather visits buffers 0 to 7 in order for each instant and waits for a
 buffer's last word of the instant before it starts the next buffer. An
-instant's blocks are freed when buffer 7's last word of it has been read. The
-loss bit stays pending across readouts until the next admitted instant, and
-the first-instant bit until the first admitted instant of the readout.
+instant's blocks are freed when buffer 7's last word of it has been read,
+and the gather reads at most 16 words ahead of ``out_data``. The loss bit
+stays pending across readouts until the next admitted instant, and the
+first-instant bit until the first admitted instant of the readout.
 
 ``out_valid`` and ``out_data`` come from registers. Once ``out_valid`` is high
 it stays high with the same word until a cycle in which ``out_ready`` is

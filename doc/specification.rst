@@ -117,7 +117,13 @@ interface asserts it in every fourth cycle for all lanes together. Frame
 ``n`` is the group of four cycles that starts with a frame cycle ``t_n``, and
 sample ``n`` of coil ``c`` is on the pins in cycle ``t_n + c``. A lane counts
 coil slots from the last frame cycle, so a frame marker that is not four
-cycles after the previous one restarts the count.
+cycles after the previous one restarts the count. The NCO reads each coil's
+context ahead of its sample, so the two samples after such a marker are
+mixed with the contexts of the coils that the old count expected, and some
+coils' accumulators end whole frequency steps off. A marker out of turn
+therefore leaves the NCO phases, and any readout across it, undefined until
+the next core reset. The markers must stay in every fourth cycle once a
+frequency word is loaded.
 
 All cycle numbers below count from the tile pin, which is also the block's
 converter port: a sample that is on the pins in cycle 0 is in the input
@@ -463,11 +469,8 @@ sequence timing unit's loss register, which also makes ``LOST`` count, sets
 the flag, so the flag is set in the same cycle as ``LOST`` changes and is
 still set once ``LOST`` has saturated. A ``STATUS`` read clears it in the
 cycle in which it takes its value, and a loss in that same cycle wins. The
-change was made in the metal and via layers alone, on release 1.2's layout:
-the flag and its gates are spare cells of the clusters beside the register
-block, the flag is stitched into a scan chain there, and the metal revision
-in ``ID`` goes from 0x01 to 0x02. Release 1.2 has no flag and reads bit 3 as
-0.
+revision in ``ID`` goes from 0x01 to 0x02. Release 1.2 has no flag
+and reads bit 3 as 0.
 
 Resets
 ------
@@ -488,8 +491,9 @@ no register driving more than 32 loads.
      - 32 ``clk`` cycles
      - the whole ``clk`` domain: registers to their reset values, NCO words
        to zero, buffers emptied, counters cleared, ``out_valid`` low. The
-       AXI4-Lite slave accepts nothing while the core is in reset and answers
-       a transfer that it had accepted with SLVERR.
+       AXI4-Lite slave takes no new transfer while the core is in reset or
+       leaving it, and answers those in flight as the interface
+       specification gives (AXI4-Lite transfers).
    * - ``arst_n``
      - 8 ``aclk`` cycles
      - the AXI4-Lite slave. A transfer in flight is dropped without a
@@ -499,9 +503,18 @@ The clock divider has no reset, so ``aclk`` and ``aclk_out`` run through
 every reset, and either start phase is valid. The core takes the phase of
 ``aclk`` from the divider's own register.
 
-The minimum length of ``rst_n`` covers the synchronizer (2 cycles), the
-reset pipeline to the tiles (3), the tree inside the tiles (2) and 25 cycles
-of margin for the lane pipelines. That of ``arst_n`` covers its synchronizer
+The core reset synchronizer's output falls two to three cycles after
+``rst_n`` falls and rises two to three cycles after it rises. The top's
+registers take the reset from it through two more registers, and the lanes
+through the three registers of the reset pipeline to the tiles and the two
+of the tile's own tree. The top's registers, the register block and the
+output gather among them, are therefore reset three cycles after the
+synchronizer's output falls and the lanes six cycles after it, and each
+leaves reset as many cycles after the output rises. ``out_valid`` is low
+from five to six cycles after ``rst_n`` falls.
+
+The minimum length of ``rst_n`` covers these seven cycles and 25 cycles of
+margin for the lane pipelines. That of ``arst_n`` covers its synchronizer
 and the slave's handshake registers.
 
 Clocks

@@ -39,7 +39,10 @@ Beside the data path, every run checks these rules at the ports:
   read data that the register model holds, and the same latency as every
   other transfer of its kind that met no other transfer, strobe or reset.
 - Valid and data of a response hold until the handshake.
-- The AXI4-Lite slave accepts no transfer while it or the core is in reset.
+- The AXI4-Lite slave accepts no transfer while it is in reset, and no new
+  transfer from the fourth edge after ``rst_n`` is first sampled low until
+  two edges after it is high again. The missing half of a write whose other
+  half is held is let through, and the write must be refused.
 - A watchdog fails a run that goes past its cycle limit.
 
 Runs
@@ -135,20 +138,50 @@ cycles. Its one run, ``word_port``, passes when:
 - ``word_valid`` and ``word_data`` hold until the word is taken,
 - each instant gives four words a lane and no more.
 
-Loss flag of release 1.3
-------------------------
+Release 1.3's testbench
+-----------------------
 
-Release 1.3's change of the RTL and of the testbench is one patch,
-``eco/status_loss.patch``, which make applies to a copy of ``rtl/`` and
-``tb/`` (``build/eco/drx_top/``). The testbench in ``tb/`` stays release
-1.2's and equal to the lock. Sign-off runs the patched testbench on the
-patched RTL through the change's configuration, ``signoff/drx_top_eco.toml``,
-whose design names the copy (``make eco-bench-top``).
+Release 1.3's changes of the RTL and of the testbench are two patches,
+``eco/status_loss.patch`` and ``eco/port_repair.patch``, which make applies
+in turn to a copy of ``rtl/`` and ``tb/`` (``build/release/``). The
+testbench in ``tb/`` stays release 1.2's and equal to the lock. Sign-off
+runs the patched testbench on the patched RTL, since the design in
+``signoff/drx_top.toml`` names the copy (``make release-design``).
 
-The patched testbench keeps every run and check of release 1.2's and adds
-the loss flag's cases to run ``overflow``, where a driver meets lost
-instants. It keeps every read of ``STATUS`` and ``LOST`` and judges bit 3 at
-the run's end, once the output stream has shown which instants were lost,
+The repair's cases each fail on the RTL with the loss flag alone and pass
+with the repair:
+
+- ``reset_min``: a write of ``STEP`` (address and data together) and a read
+  of ``RATE`` first offered at every cycle from 5 before to 14 after the
+  first cycle of ``rst_n`` low on an idle block, with the reset moving with
+  the offer so that both phases of ``aclk`` are met. No new handshake may
+  come from the fourth edge after ``rst_n`` is first sampled low, and both
+  transfers must be taken after the reset and answered OKAY (AXI4-Lite
+  transfers). Without the repair a write is taken 4 cycles after the reset
+  is first sampled.
+- ``core_reset``: twelve writes of ``STEP`` or a ``PHASE`` shadow word with
+  odd values, in both orders of address and data, with ``rst_n`` falling 2
+  to 9 cycles after the first half. In eight the other half comes 40 to 50
+  ``aclk`` cycles later, after the reset, and in four 6 to 13 cycles later,
+  inside it. Each must be refused with SLVERR and leave the register at its
+  reset value (AXI4-Lite transfers). Without the repair the eight late
+  halves are answered OKAY and written.
+- ``axi_cases``: a bank swap requested before a rising gate, with reads of
+  ``BANK`` and ``STATUS`` that take their value in each cycle from 15 to 25
+  after the gate frame's coil 0 (``t_f``), on both frame phases by a core
+  reset that moves the frame markers. Each read must show the swap pending
+  with the old bank and ``STATUS`` bit 0 low, or done with the new bank and
+  bit 0 high, and both registers must change at the same cycle, ``t_f +
+  19`` (Register map, Where requests meet). Without the repair the read at
+  ``t_f + 19`` shows neither.
+
+The rule that a swap requested in the cycle of a gate apply waits for the
+next gate has no case of its own. The testbench does not check the cycle
+of the slave's first handshake after a core reset.
+
+The loss flag's cases are in run ``overflow``, where a driver meets lost
+instants. The run keeps every read of ``STATUS`` and ``LOST`` and judges
+bit 3 at the run's end, once the output stream has shown which instants were lost,
 by the rule of the interface specification (Loss flag): the bit is set by a
 loss that ``LOST`` counted at or after the edge at which the previous
 ``STATUS`` read took its value and before this read's, and cleared by the
@@ -171,7 +204,7 @@ read. The run covers these cases:
 Bits 2:0 of ``STATUS`` keep their checks in every run. Runs without a lost
 instant expect bit 3 at 0 in every read.
 
-These expectations of release 1.2's testbench move with the change:
+These expectations of release 1.2's testbench move with the changes:
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +217,7 @@ These expectations of release 1.2's testbench move with the change:
    * - ``ID`` read value (``ID_VALUE`` in ``drx_tb``)
      - 0x44525801
      - 0x44525802
-     - Register map (metal revision)
+     - Register map (revision)
    * - ``STATUS`` bit 3
      - 0 in every read
      - 0 in runs without a lost instant; judged by the flag's rule in runs
@@ -193,10 +226,24 @@ These expectations of release 1.2's testbench move with the change:
    * - revision bench (``+revision`` in the configuration)
      - 1
      - 2
-     - Register map (metal revision)
+     - Register map (revision)
    * - watchdog of run ``overflow``
      - 22,000 cycles
      - 52,000 cycles
+     - the run's added cases, not a rule of the specification
+   * - the monitor's window of a core reset
+     - no transfer more than 6 cycles into a core reset
+     - no new transfer from the fourth edge after ``rst_n`` is first sampled
+       low until two edges after it is high again; the other half of a held
+       write let through
+     - AXI4-Lite transfers
+   * - a write answered SLVERR at a core reset
+     - excused by a reset near its second half
+     - excused by a reset near its first half
+     - AXI4-Lite transfers
+   * - watchdog of run ``reset_min``
+     - 12,000 cycles
+     - 15,000 cycles
      - the run's added cases, not a rule of the specification
 
 A loss with ``LOST`` saturated cannot be made at the ports, since
@@ -238,18 +285,9 @@ and the early end of the slave-reset window (``h + 2`` to ``h + 3``), which
 a master that drops its valids at the reset cannot reach. A core reset
 that meets a loss counted in its first cycles is not tested.
 
-The changed layout is checked as the base was: scan shift through every
-chain with the new register on chain ``scan_in[519]``, the floorplan and
-scan check on the changed layout (which fails a used spare flop on no
-chain, case ``tests/cases/floorplan_bad/tile_used_spare``), and the spare
-check, which leaves the taken cells out (case
-``tests/cases/spares/used.def``). Equivalence of the changed top with the
-patched RTL is proved in two steps: the checker proves the change's
-synthesized netlist equal to the patched RTL, and the stage proves the
-changed layout's netlist equal to that netlist at every register and
-output (``make equiv-top``). The checker gave no answer within 600 s on the
-changed layout's own netlist. Sign-off's ``equiv`` and ``rtl`` checks
-compare the changed layout's netlist with both directly.
+Release 1.3's top is a new layout of the patched RTL, so the project's
+own checks of the top (scan shift, floorplan and scan, spares, four-state
+reset, equivalence with the patched RTL) run on it as on any layout.
 
 Running the testbench
 ---------------------
