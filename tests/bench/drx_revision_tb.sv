@@ -10,8 +10,8 @@ module drx_revision_tb;
   localparam int AXI_RESET_CYCLES = 8;
 
   // The core leaves reset two to three cycles after rst_n rises, and the
-  // slave takes a transfer 8 cycles after that.
-  localparam int FIRST_TAKE = 2 + 8;
+  // slave takes a transfer 11 cycles or more after that.
+  localparam int FIRST_TAKE = 2 + 11;
 
   // The slave's own reset ends two to three aclk cycles after arst_n rises.
   localparam int AXI_FIRST_TAKE = 2 * 2;
