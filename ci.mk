@@ -21,6 +21,7 @@ ci-checks:
 	python3 checks/test_power_breakdown.py
 	$(MAKE) check-spares-bad
 	$(MAKE) correlation-bad
+	$(MAKE) pins-compare-bad
 	$(MAKE) bench-revision
 	$(MAKE) reset-x
 

@@ -188,17 +188,27 @@ base-digests:
 	@mv $(BASE_DIGESTS).new $(BASE_DIGESTS)
 	@cat $(BASE_DIGESTS)
 
-# The block's abstract must equal release 1.2's, since the pins and the
-# outline stay.
-$(HANDOFF)/drx_top/lef_check.txt: $(BLOCK_LEF) $(BASE_DIGESTS)
-	@mkdir -p $(dir $@)
-	@expected=$$(grep ' drx_top/views/drx_top.lef$$' $(BASE_DIGESTS) | cut -d' ' -f1); \
-	found=$$(sha256sum < $(BLOCK_LEF) | cut -d' ' -f1); \
-	if [ -z "$$expected" ]; then echo "FAIL  no digest of the block's abstract in $(BASE_DIGESTS)"; exit 1; fi; \
-	if [ "$$expected" != "$$found" ]; then \
-	  echo "FAIL  the block's abstract $$found differs from release $(BASE_RELEASE)'s $$expected"; exit 1; fi; \
-	echo "drx_top.lef equals release $(BASE_RELEASE)'s abstract, sha256 $$found" | tee $@
-HANDOFF_FILES_drx_top += $(HANDOFF)/drx_top/lef_check.txt
+# The block's abstract against release 1.2's pins: the outline, the
+# obstructions, and each pin's layer, edge and shape must stay, so that the
+# block still fits a chip laid out for release 1.2. Pins that the new
+# layout moved along their edge are listed for the chip's routes.
+PINS_REFERENCE := eco/release-$(BASE_RELEASE)-pins.tsv
+
+$(HANDOFF)/drx_top/lef_check.txt $(HANDOFF)/drx_top/pins_moved.tsv &: $(BLOCK_LEF) $(PINS_REFERENCE) checks/pins_compare.py
+	@mkdir -p $(HANDOFF)/drx_top
+	python3 checks/pins_compare.py $(BLOCK_LEF) $(PINS_REFERENCE) --moved $(HANDOFF)/drx_top/pins_moved.tsv \
+	  > $(HANDOFF)/drx_top/lef_check.txt || { cat $(HANDOFF)/drx_top/lef_check.txt; exit 1; }
+	@cat $(HANDOFF)/drx_top/lef_check.txt
+HANDOFF_FILES_drx_top += $(HANDOFF)/drx_top/lef_check.txt $(HANDOFF)/drx_top/pins_moved.tsv
+
+# A pin on another edge than the reference gives must fail.
+.PHONY: pins-compare-bad
+pins-compare-bad:
+	@if python3 checks/pins_compare.py tests/cases/pins/edge.lef tests/cases/pins/reference.tsv > $(BUILD)/pins_bad.log 2>&1; then \
+	  echo "FAIL  the pin check passed a pin on another edge"; exit 1; fi
+	@grep -q '^  b on M5 at the north edge, expected M5 at the west edge$$' $(BUILD)/pins_bad.log || \
+	  { echo "FAIL  the pin check failed without naming pin b's edge"; cat $(BUILD)/pins_bad.log; exit 1; }
+	@echo "PASS  the pin check fails on a pin on another edge"
 
 # the scan chains' order
 $(eval $(call handoff_file,drx_top,chains.tsv,$(SCAN_SHIFT_TOP)/order.tsv,$(SCAN_SHIFT_TOP)/chains.tsv))
