@@ -15,7 +15,7 @@ tiles have 16 lanes and serve 64 coils. The converter ports carry those 16
 lanes, and the coils above 63 are outside the register map.
 
 Every figure below names the run that made it, as the table of runs lists it.
-Run ``rel16`` is the clean sign-off run of commit ``61db1ca``, release 1.2.
+Run ``rel17`` is the clean sign-off run of commit ``c118d8b``, release 1.3.
 Figures of the top that rest on the SRAM's typical-only view are estimates
 (see Estimates).
 
@@ -30,13 +30,13 @@ Outline
      - Run
    * - block die
      - 1100.952 by 183.600 um
-     - ``rel16``
+     - ``rel17``
    * - block core
      - 1098.360 by 181.440 um, 1.08 um inside the die on every side
-     - ``rel16``
+     - ``rel17``
    * - tile die
      - 61.560 by 123.120 um, sixteen in one row along the south edge
-     - ``rel16``
+     - ``rel17``
    * - routing layers
      - M1 to M7 at the block, M1 to M6 in the tiles, M8 and M9 for supply
      -
@@ -48,7 +48,7 @@ Pins
 ----
 
 Signal pins lie on the die edge. Positions are in um from the south-west
-corner, read from the block's layout of run ``rel16``. The east edge has
+corner, read from the block's layout of run ``rel17``. The east edge has
 no pins.
 
 .. list-table::
@@ -78,7 +78,7 @@ no pins.
      - 1 each
      - south
      - M5
-     - x 548.6 and 540.5
+     - x 548.6 and 541.1
    * - ``clk``, ``rst_n``
      - 1 each
      - north
@@ -88,27 +88,27 @@ no pins.
      - 1, 1, 64
      - north
      - M5
-     - x 525.5 to 531.8
+     - x 569.2 to 575.4
    * - ``scan_in[512:535]``, ``scan_out[512:535]``
      - 24 each
      - north
      - M5
-     - x 15.7 to 1074.7
+     - x 17.8 to 1074.9
    * - ``axi_*`` (AXI4-Lite)
      - 114
      - west
      - M4
-     - y 131.0 to 142.1
+     - y 130.5 to 141.6
    * - ``aclk_out``, ``arst_n``
      - 1 each
      - west
      - M4
-     - y 140.8 and 135.2
+     - y 131.7 and 135.5
    * - ``seq_strobe``, ``seq_gate``, ``seq_tag``
      - 1, 1, 7
      - west
      - M4
-     - y 135.4 to 147.9
+     - y 136.1 to 148.2
 
 Supply
 ------
@@ -166,14 +166,14 @@ port registers to match it.
      - SS
      - FF
    * - mean insertion delay of ``clk`` at the registers of both levels
-     - 533.9 ps
-     - 339.8 ps
+     - 530.8 ps
+     - 338.0 ps
    * - mean insertion delay of ``aclk``
-     - 541.3 ps
-     - 336.2 ps
+     - 547.5 ps
+     - 339.6 ps
    * - lead of ``aclk_out`` over the AXI4-Lite port registers
-     - 26.7 ps
-     - 16.7 ps
+     - 27.3 ps
+     - 16.9 ps
    * - mean clock arrival at a tile's registers, from its pin
      - 218.3 ps
      - 125.2 ps
@@ -182,7 +182,7 @@ port registers to match it.
 ``aclk`` tree. The AXI4-Lite master must run on it, and its own clock tree
 may take at most the lead above, or its paths into the block lose what the
 tree takes beyond it. The figures come from the port-register skew check
-on the sign-off parasitics of run ``rel16`` (the tile's arrival from the
+on the sign-off parasitics of run ``rel17`` (the tile's arrival from the
 tile's own sign-off) and rest on the SRAM's typical-only timing view, so
 they are estimates.
 
@@ -193,7 +193,7 @@ The block's constraints (``drx_top_func.sdc`` and ``drx_top_shift.sdc`` in
 the hand-off folder) give each port the share of the period that lies
 outside the block. Each budget counts from the mean clock arrival at the
 block's registers, and every port register sits within 30 ps of its clock's
-mean arrival (at most 11.1 ps in run ``rel16``). Each input is assumed
+mean arrival (at most 9.7 ps in run ``rel17``). Each input is assumed
 driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF.
 
 .. list-table::
@@ -249,14 +249,19 @@ own views. Time the block with these rules:
 - ``scan_out`` keeps a clock-to-output arc in the views, although the
   functional constraints time only its hold. The arc only tightens your
   timing.
+- ``scan_en`` keeps its setup arc, which the layout flow leaves untimed at
+  the core clock. Its setup time is about 1.6 ns at SS (run ``rel17``), so
+  time it at the shift clock only.
 
 ``make views-check`` times each view against its routed netlist and
 parasitics with the same constraints, one corner a session, arc by arc at
 the ports, and fails on a difference above 2 ps. A view that is up to date
 matches its layout to within the interpolation of its load tables (under
 1 ps), and 2 ps is a quarter of the 8 ps hold uncertainty, well below what a
-view written from an earlier layout shows. Its report is in the hand-off
-folder.
+view written from an earlier layout shows. It compares only the arcs that
+the layout's functional timing holds, so the block's 1,074 arcs that the
+flow leaves untimed by an exception, the setup of ``scan_en`` among them,
+are in the views but not compared. Its report is in the hand-off folder.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +269,10 @@ folder.
    * - Views
      - Largest difference at SS
      - Largest difference at FF
-   * - ``drx_tile`` of run ``rel16``
+   * - ``drx_tile`` of run ``rel17``
      - 0.27 ps
      - 0.33 ps
-   * - ``drx_top`` of run ``rel16``
+   * - ``drx_top`` of run ``rel17``
      - 1.09 ps
      - 0.60 ps
 
@@ -306,7 +311,11 @@ Test
 
 In ``shift`` mode hold ``test_mode`` high, which opens the divider's gate so
 that ``aclk`` equals ``clk``, and shift with ``scan_en`` high at 100 MHz.
-Both pins are at the centre of the south edge.
+Both pins are at the centre of the south edge. The shift mode's constraints
+time ``scan_en`` from its port with 4 ns outside the block, like the chain
+ports, to every tile's scan enable and every scan flop of the top, for shift
+and capture cycles alike, and the block's timing views hold its setup and
+hold arcs. ``test_mode`` is a constant through a test.
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +329,12 @@ Both pins are at the centre of the south edge.
      - 32 a tile, 512 in all
      - 235 to 311
      - ``scan_in[0:511]``, ``scan_out[0:511]``, south
-     - ``rel16``
+     - ``rel17``
    * - top chains
      - 24
-     - 324 to 404
+     - 317 to 403
      - ``scan_in[512:535]``, ``scan_out[512:535]``, north
-     - ``rel16``
+     - ``rel17``
 
 No chain is longer than 500 flops. The chains of the ASAP7 scan flops invert
 at every stage, so a chain with an odd count of flops returns its input
@@ -337,7 +346,7 @@ Power and IR drop
 
 Power is taken on the testbench's sustained workload (every coil at
 375 MS/s in and 5 MS/s out) at TT, from the sign-off runs of run
-``rel16``. The static drop is shared out between the levels: 1% a rail
+``rel17``. The static drop is shared out between the levels: 1% a rail
 inside a tile from its M6 pins and 2% at the block from the M9 straps, with
 ideal supplies at those pins. Your own drop to the M9 straps comes on top.
 
@@ -350,26 +359,23 @@ ideal supplies at those pins. Your own drop to the M9 straps comes on top.
      - Run
    * - power on the workload
      - 16.7 mW
-     - 328.6 mW for the block, of which 267.9 mW is the sixteen tiles and
+     - 327.7 mW for the block, of which 267.9 mW is the sixteen tiles and
        32.7 mW the ten SRAMs
-     - ``rel16``
+     - ``rel17``
    * - static drop, ``VDD``
      - 0.38% (2.7 mV), limit 1%
      - 1.34% (9.4 mV), limit 2%
-     - ``rel16``
+     - ``rel17``
    * - static drop, ``VSS``
      - 0.39% (2.7 mV), limit 1%
      - 1.39% (9.7 mV), limit 2%
-     - ``rel16``
+     - ``rel17``
 
 The top's figure counts each tile with the 16.75 mW of the tile's own run,
 and each SRAM at its typical view's power, about 0.14 mW behind its clock
 gate, plus the 3 mW that the sign-off configuration adds for it. The
 hand-off folder of each level holds its power broken down by unit and cell
-class (``drx_tile_power.tsv``, ``drx_top_power.tsv``). In run ``rel16`` the
-worst drop of the top's ``VDD`` lay at the tiles' supply pins, 65.7 um above
-the south edge, the deepest at tiles 10 and 0 and 4.4 mV less deep at the
-shallowest tile.
+class (``drx_tile_power.tsv``, ``drx_top_power.tsv``).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -426,20 +432,20 @@ each cluster's place and cells.
      - Run
    * - clusters
      - 32, on a 14 um grid
-     - 92, on a 26 by 20 um grid
-     - ``rel16``
+     - 84, on a 26 by 20 um grid
+     - ``rel17``
    * - spare gates
      - 384, 1.48% of the tile's cells
-     - 1104, 2.72% of the block's own cells
-     - ``rel16``
+     - 1008, 2.48% of the block's own cells
+     - ``rel17``
    * - spare flops
      - 32
-     - 92
-     - ``rel16``
+     - 84
+     - ``rel17``
    * - farthest register from a full cluster
      - 16.8 um, limit 20 um
-     - 25.5 um, limit 30 um
-     - ``rel16``
+     - 24.8 um, limit 30 um
+     - ``rel17``
 
 The reach counts, as a wire runs, from each register to the farthest cell
 of its nearest full cluster (``make check-spares``). In the block, the
@@ -450,7 +456,7 @@ A spare flop stands off the scan chains with its clock tied low, and the
 scan checks name it as a spare. It draws no clock power now: clocked, each
 would take about 1.5 uW at 1.5 GHz (the typical view's clock-pin energy of
 about 0.8 fJ a cycle, with its pin and wire), some 0.05 mW a tile and
-0.9 mW for the block's 604 spare flops, more than the block's margin to
+0.9 mW for the block's 596 spare flops, more than the block's margin to
 its power goal. In a metal-only change, the flop's clock pin is taken off
 the tie net and joined to the nearest leaf net of the clock tree, which
 adds one sink of about 0.5 fF to that leaf. The flop has no reset pin, so
@@ -480,9 +486,16 @@ turn to a copy of ``rtl/`` and ``tb/`` (``build/release``):
   change at one edge (AXI4-Lite transfers and Where requests meet in the
   interface specification)
 
-The block's pins, outline and abstract stay release 1.2's, and the
-hand-off checks the abstract against release 1.2's digest
-(``lef_check.txt``). The top's spare cells are placed anew with the layout
+The outline, the obstructions and every pin's layer, edge and shape stay
+release 1.2's, but the new layout placed 237 of the 1,541 pins at other
+places along their edges: 113 on the north edge (``out_data``,
+``out_valid``, ``out_ready`` and the top's scan ports), 123 on the west
+edge (the AXI4-Lite, sequence and reset ports and ``aclk_out``), and
+``test_mode`` on the south edge. The
+hand-off checks the abstract against a table of release 1.2's pins
+(``lef_check.txt``) and lists each moved pin with both positions
+(``pins_moved.tsv``). A chip laid out for release 1.2 must take release
+1.3's LEF and reroute to those pins. The top's spare cells are placed anew with the layout
 and are all free. The same loss flag was also made in metal alone on
 release 1.2's layout, at commit ``685f73a``, and passed sign-off's checks
 there in two partial runs (``runs/2026-12-25-release-1.3-trials.rst``);

@@ -262,14 +262,34 @@ bit only when ``LOST`` counts fails it on the saturated case alone
 read, a reset of the slave or of the core, or the real tiles, which the
 patched testbench covers.
 
-The mutant draw of the patched RTL is release 1.2's draw: in the trial
-runs it caught 28 of 30 and 16 of 20 control mutants, and its survivors
-are 3, 24, 91, 94, 102 and 108, with the reasons given under Mutants
-(survivor 3 is row top 2's mutant, ``drx_tile.sv`` line 68).
-Top 94 rests on reasoning alone, as before. The change's own code drew no
-mutant.
+Sign-off draws the top's mutants afresh from the patched RTL. In run
+``rel17`` the draw caught 27 of 30 (90%) and 15 of 20 control mutants
+(75%), against bars of 85% and 70%. Its survivors:
 
-The draw holds no mutant of the flag's own logic. Six changes of the
+- 3, 24, 91, 94 and 102 are the mutants of release 1.2's draw with the
+  reasons and proofs given under Mutants (3 is row top 2's mutant,
+  ``drx_tile.sv`` line 68; 24 is ``drx_farrow.sv`` line 268). Top 94 rests
+  on reasoning alone, as before.
+- 15, the SRAM wrapper's read register loaded after a write
+  (``drx_sram_256x64.sv`` line 38), was proved equivalent for run
+  ``rel11`` (Known weaknesses).
+- 106 holds the condition that refuses a write in the slave's idle state
+  at 1 in the logic of ``bresp_next`` alone (``drx_axi_slave.sv`` line
+  120). The mutant sets ``axi_bresp`` to SLVERR in the cycle in which a
+  write is passed to the core, while ``axi_bvalid`` stays low, and the
+  core's answer overwrites it before ``axi_bvalid`` rises. ``axi_bresp``
+  has no meaning while ``axi_bvalid`` is low, so no test of the interface
+  can see it. This rests on reasoning; no proof was run.
+- 109 holds coil 2's direct load of the resampler window off
+  (``drx_farrow.sv`` line 260), so every output of coil 2 goes through the
+  queue. This is the same case as top 108's, whose proof
+  (``tile_queue_delay``) shows that the queue's five cycles always end
+  before the window is frozen; that proof models 108's mutant, not 109's,
+  so 109 rests on reasoning.
+
+The repair's own code drew only 106.
+
+The draw of run ``rel17`` holds no mutant of the flag's own logic. Six changes of the
 flag made by hand in scratch copies of the patched RTL (a clear that wins
 over a loss in its cycle, the bit set a cycle early or late, no clear at a
 core reset, bit 3 never read out, a clear by any read) each failed run
