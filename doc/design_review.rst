@@ -137,6 +137,15 @@ The plan for release 1.3, the loss flag in ``STATUS`` bit 3 made in metal
 alone on release 1.2's layout, was reviewed in the same way before the change
 was made.
 
+Release 1.3 was in the end laid out anew with a repair of the top's ports
+beside the loss flag (integration notes, Release 1.3). The metal-only
+change and the tests and runs below that belong to it stand at commit
+``685f73a``. The patch of the RTL and bench (finding 12), the slave-reset
+exception and its case in the testbench (finding 13), the unit bench of a
+saturated ``LOST`` (finding 14) and the spare check's treatment of used
+cells (finding 16) still run; the scan stitching in metal (finding 15)
+belongs to the metal-only change.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 8 30 22
