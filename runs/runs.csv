@@ -81,3 +81,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,flop
 2026-12-25,rel16,drx_top,signoff,+5.1,0,+9.1,0,0,6103.0,41856,-,clean make signoff with release of 61db1ca; 328.64 mW; whole sign-off passed; flat timing +5.5 ps setup and +3.9 ps hold; release run passed
 2026-12-25,eco-trial-top-rel16,drx_top,12_metal_eco,+5.6,0,+9.7,0,0,-,-,-,trial patch on rel16's top; revision 0x02; 5 spare gates and a spare flop; 740 nets rerouted; frozen equiv routing slack passed; drc and lvs passed in a second run
 2026-12-25,eco13-trial,drx_top,12_metal_eco,+5.1,0,+9.7,0,0,6103.0,41856,-,release 1.3's change on a copy of rel16's base; 6 gates and 2 buffers and a flop from clusters 35 36 46 51; 663 nets rerouted; sign-off's checks passed in two partial runs (physical and function); flat timing +5.0 ps setup and +3.9 ps hold
+2026-12-26,dev-b,drx_top,11_eco,-6.3,-,+9.2,0,0,-,-,-,release 1.3's top laid out anew with the slave's readies on an aclk stage of the synchronizer's first stage; hold repair made seq_tag[1]'s port buffer a delay cell; with port buffers kept out of hold repair +7.5 ps setup and +9.7 ps hold; sign-off crossings failed on the first stage's second load
+2026-12-26,dev-c,drx_top,11_eco,+4.3,0,+10.1,0,0,-,-,-,the slave's readies closed at aclk on the synchronizer's output; sign-off slack crossings electrical passed at +3.23 ps setup and +10.10 ps hold
+2026-12-26,rel17,drx_tile,signoff,+33.6,0,+8.8,0,0,5255.7,26369,9268,clean make signoff of c118d8b; the tile equals release 1.2's build; 16.75 mW; whole sign-off passed
+2026-12-26,rel17,drx_top,signoff,+3.2,0,+10.1,0,0,6062.2,41866,-,clean make signoff of c118d8b; release 1.3 laid out anew; 327.74 mW; whole sign-off passed; flat timing +8.3 ps setup and +2.9 ps hold; hand-off failed on 237 moved pins

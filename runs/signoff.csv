@@ -19,18 +19,19 @@ drx_tile,wire_length_um,107687
 drx_top,bench_coil_in_msps,374.998
 drx_top,bench_coil_out_msps,5
 drx_top,bench_event_latency_cycles,7
+drx_top,bench_loss_count_cycles,3
 drx_top,bench_lost_words,0
 drx_top,bench_sample_latency_cycles,22
-drx_top,cell_area_um2,6103
+drx_top,cell_area_um2,6062.16
 drx_top,core_area_um2,199286
 drx_top,die_area_um2,202135
 drx_top,excepted_endpoints,544
-drx_top,exceptions,9
-drx_top,hold_slack_ns,0.009142
+drx_top,exceptions,8
+drx_top,hold_slack_ns,0.010099
 drx_top,max_delays_ns,10.6667
 drx_top,period_ns,0.66667
-drx_top,power_mw,328.637
-drx_top,setup_slack_ns,0.005076
-drx_top,synth_cells,24414
-drx_top,timed_endpoints,43730
-drx_top,wire_length_um,688740
+drx_top,power_mw,327.742
+drx_top,setup_slack_ns,0.00323
+drx_top,synth_cells,24404
+drx_top,timed_endpoints,52687
+drx_top,wire_length_um,680190
