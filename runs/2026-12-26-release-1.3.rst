@@ -1,5 +1,5 @@
 Release 1.3: the top laid out anew with the loss flag and the port repair
-=======================================================================
+=========================================================================
 
 Release 1.3 keeps release 1.2's tile and lays out the top anew from release
 1.2's RTL with ``eco/status_loss.patch`` and ``eco/port_repair.patch``
